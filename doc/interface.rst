@@ -101,6 +101,8 @@ read response has been accepted. Responses wait for ``BREADY`` and ``RREADY`` wi
 
 The responses are OKAY (0), SLVERR (2) and DECERR (3). DECERR answers an address that is not in the
 map below. SLVERR answers the cases of section 4.3. A write with an error response changes no state.
+A write of ``ID`` or ``STATUS`` is answered OKAY and has no effect. A write of ``CONTROL`` sets the
+load request whatever its strobes, and any write of ``ERRORS`` clears it.
 
 4.2 Register map
 ----------------
@@ -161,8 +163,9 @@ stopping at 65,535.
 
 The cases that end with SLVERR are listed below.
 
-1. Any access other than a read of ``ID`` while ``rst_n`` is low, or outstanding in the ``clk``
-   domain when ``rst_n`` is asserted.
+1. Any access to a mapped address other than a read of ``ID`` while ``rst_n`` is low, or
+   outstanding in the ``clk`` domain when ``rst_n`` is asserted. An unmapped address gets DECERR
+   in every case.
 2. A write into the ``HISTOGRAM`` window.
 3. A read of the ``HISTOGRAM`` window while ``STATUS.clear_busy`` is 1.
 

@@ -165,9 +165,10 @@ write that reaches the core clock domain in the same cycle as a tile's first bea
 next tile. The tile keeps the working ``trim`` and ``bin_shift`` that were in force at its first
 beat for all of its positions and histogram counts.
 
-``rst_n`` sets ``CONTROL`` and the working copies to trim 1 and bin shift 0 and clears the load
-request. ``s_axi_aresetn`` alone sets ``CONTROL`` to those values and clears the load request, but
-leaves the working copies as they are.
+``rst_n`` sets ``CONTROL`` and the working copies to t = 1 (``CONTROL.trim`` = 0) and a bin shift
+of 0 and clears the load request. ``s_axi_aresetn`` alone sets ``CONTROL`` to those values and
+clears the load request, but leaves the working copies, ``ERRORS`` and ``STATUS.tile_error`` as
+they are.
 
 2.8 Histogram
 -------------
