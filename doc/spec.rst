@@ -287,6 +287,12 @@ Reset              Minimum length                Effect
                                                  request and response between the domains
 =================  ============================  ==========================================
 
+``rst_n`` is sampled by a register at its pin. A beat sampled at an edge at which ``rst_n`` is
+sampled low is dropped, and the first beat sampled with ``rst_n`` high can start a tile.
+``det_valid`` is low from the edge after the first low sample of ``rst_n`` until the first tile
+after reset is output. The histogram's clear after reset starts at the first edge with ``rst_n``
+sampled high.
+
 An AXI access that needs the ``clk`` domain and is outstanding when ``rst_n`` is asserted ends with
 SLVERR, and such accesses end with SLVERR while ``rst_n`` stays low. The ``ID`` register is served
 in the ``aclk`` domain and answers during ``rst_n``. While ``s_axi_aresetn`` is low the slave

@@ -2,9 +2,9 @@
 // ref_partition.sv : hardened partition, one quarter of the swath
 // ============================================================================
 
-module ref_partition #(
-    parameter int LANES = 4
-) (
+module ref_partition
+    import ref_config::*;
+(
     input  logic                clk,
     input  logic                rst_n,
     input  logic                scan_en,
