@@ -198,7 +198,9 @@ Counter at 0xFFFFFFFF                      Stays there.
 ``ERRORS`` write while a tile is dropped   The clear and the new error are both applied, the
 in the same cycle                          error last, so the count reads 1.
 ``s_axi_aresetn`` during an access         The access is abandoned without a response. The
-                                           ``clk`` side drops its part of the request.
+                                           ``clk`` side drops its part of the request. A write
+                                           whose address and data were both taken before the
+                                           reset can still take effect.
 ``rst_n`` during an access that needs the  The access ends with SLVERR.
 ``clk`` domain
 =========================================  =====================================================
