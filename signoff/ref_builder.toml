@@ -1,0 +1,122 @@
+# ============================================================================
+# ref_builder.toml : sign-off configuration of the block's top level
+# ============================================================================
+include = "signoff/ref_builder.limits.toml"
+design  = "designs/ref_builder.json"
+patience = 4
+
+[files]
+synth = "build/ref_builder/1_synth.v"
+odb   = "build/ref_builder/6_final.odb"
+gds   = "build/ref_builder/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/ref_builder.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/ref_builder.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened partition
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "ref_partition"
+lef  = "build/ref_partition/ref_partition.lef"
+gds  = "build/ref_partition/6_final.gds"
+lib  = { slow = "build/ref_partition/ref_partition_ss.lib", typical = "build/ref_partition/ref_partition_tt.lib", fast = "build/ref_partition/ref_partition_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Inserted logic and allowed structure
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in after synthesis and stitched after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fs_side[28]", "fs_side[29]", "fs_side[30]", "fs_side[31]"]
+reason = "reserved sideband bits, ignored by the specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]",
+          "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+          "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+          "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "reserved register bits and byte lanes, and the byte offset within a 32-bit register"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["rst_n", "axi_phase"]
+input_ns = [0.0, 0.5]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = ["scan_en"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.1]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+load_ff   = 3.0
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff   = 3.0
+
+[[timing.port]]
+name     = ["fs_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["det_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.4]
+load_ff   = 3.0
+
+[[timing.port]]
+name      = ["s_axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0

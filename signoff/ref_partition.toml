@@ -1,0 +1,78 @@
+# ============================================================================
+# ref_partition.toml : sign-off configuration of the hardened partition
+# ============================================================================
+include = "signoff/ref_partition.limits.toml"
+design  = "designs/ref_partition.json"
+
+[files]
+synth = "build/ref_partition/1_synth.v"
+odb   = "build/ref_partition/6_final.odb"
+gds   = "build/ref_partition/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/ref_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/ref_partition.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and inserted logic
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+reason = "scan flops are swapped in after synthesis and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["in_*", "cfg_trim", "rst_n"]
+input_ns = [0.0, 0.4]
+driver   = "SDFHx1_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["out_*"]
+output_ns = [0.0, 0.5]
+load_ff   = 3.0
+
+[[timing.port]]
+name   = ["scan_en"]
+driver = "SDFHx1_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.1]
+driver   = "SDFHx1_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+load_ff   = 3.0
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+driver   = "SDFHx1_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff   = 3.0
