@@ -365,7 +365,9 @@ y = 343.68. The north strip holds the eight register files of 8.36 um width. The
 partition's 250.56 um plus the two 19.2 um columns.
 
 Inside a partition the 16 macros form two rows, at y = 0 and y = 56.16, flush with the south and
-north edges. A bank is its tile-0 macro (MY, pins east), a 14 um pin channel and its tile-1 macro
+north edges. The macro height of 21.60 um is not a multiple of 0.96 um, so the macros lie on the
+lattice in x and on the 2.16 um grid of whole rows and M4 tracks in y. The south and north edge rows
+are left empty, because their rails lie on the outline where no via fits. A bank is its tile-0 macro (MY, pins east), a 14 um pin channel and its tile-1 macro
 (R0, pins west). The channel holds the bank's write select, addresses, buffer select and the
 macros' hold buffers. Four banks make a row of about 196 um from x = 24. The west zone holds the
 input registers and the write crossbar, the middle band (34.56 um) carries the crossbar wires and
