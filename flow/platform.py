@@ -55,6 +55,31 @@ def strip_power(text):
     return stripped
 
 
+# Drop the enable condition of the clock gates' CLK to GCLK arcs. OpenSTA
+# passes no clock edge through a gate whose SE is held at 1 while the arc has
+# it, which leaves every shift-mode register behind a gate unclocked.
+def mend_clock_gates(text):
+    output = []
+    in_gclk = False
+    in_timing = False
+    mended = 0
+    for line in text.splitlines(keepends=True):
+        stripped = line.strip()
+        if stripped.startswith("cell (") or stripped.startswith("pin (") or stripped.startswith("internal_power"):
+            in_gclk = stripped.startswith("pin (GCLK)")
+            in_timing = False
+        elif in_gclk and stripped.startswith("timing ("):
+            in_timing = True
+        elif in_gclk and in_timing and stripped == 'when : "(ENA) + (!ENA * SE)";':
+            mended += 1
+            continue
+        output.append(line)
+    cells = len(re.findall(r"^\s*cell \(ICG", text, re.M))
+    if mended != cells:
+        raise SystemExit(f"platform: mended {mended} clock gate arcs for {cells} clock gates")
+    return "".join(output)
+
+
 def main():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
@@ -77,6 +102,16 @@ def main():
                 text = stream.read()
             with open(packed[:-3], "w") as stream:
                 stream.write(text)
+
+    # Clock gates mended in the sequential views
+    for name in sorted(os.listdir(library)):
+        if name.startswith("asap7sc7p5t_SEQ_") and name.endswith(".lib"):
+            path = os.path.join(library, name)
+            with open(path) as stream:
+                text = stream.read()
+            os.remove(path)
+            with open(path, "w") as stream:
+                stream.write(mend_clock_gates(text))
 
     # Macro Liberty for power and IR runs
     power = os.path.join(target, "lib", "power")
