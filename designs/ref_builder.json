@@ -56,8 +56,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=streaming",
+      "+test=registers",
+      "+test=histogram",
+      "+test=config_sweep",
+      "+test=swap_sweep",
+      "+test=bad_tiles",
+      "+test=resets",
+      "+test=reset_sweep"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ref_model.py",

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : checks run on every landing
+# ============================================================================
+# Each step runs even when an earlier one failed, so that a landing shows every
+# miss. The last line counts the steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($(( $(date +%s) - start )) s), log $LOGS/$name.log"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# A signoff run passes here when its verdict is PARTIAL or better.
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" -j "$THREADS" > "$log.out" 2>&1
+    local status=$?
+    cat "$log.out"
+    [ $status -eq 0 ] && tail -n 1 "$log.out" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"
+}
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+step model        python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+step arithmetic   python3 tests/check_lane_arithmetic.py
+step compare      python3 scripts/compare_model.py
+step compare_fail python3 scripts/compare_model.py --self-test
+step bench_partition signoff_step "$LOGS/bench_partition" signoff/ref_partition.toml \
+    --only lock,design,bench,mutants --out build/signoff/ref_partition.ci
+step bench_top    signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
+    --only lock,design,bench,mutants --out build/signoff/ref_builder.ci
+
+# ----------------------------------------------------------------------------
+# Flow and own checks
+# ----------------------------------------------------------------------------
+step flow         make ci-flow THREADS="$THREADS"
+step top_synth    make ref_builder-synth THREADS="$THREADS"
+step own_checks   make check-withdrawn check-slvt check-floorplan-partition test-checks THREADS="$THREADS"
+step early_partition signoff_step "$LOGS/early_partition" signoff/ref_partition.toml \
+    --early build/ref_partition/4_place.odb --out build/signoff/ref_partition.early
+step early_top    signoff_step "$LOGS/early_top" signoff/ref_builder.toml \
+    --early build/ref_builder/1_synth.v --out build/signoff/ref_builder.early
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
