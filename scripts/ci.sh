@@ -46,6 +46,8 @@ step model        python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step arithmetic   python3 tests/check_lane_arithmetic.py
 step compare      python3 scripts/compare_model.py
 step compare_fail python3 scripts/compare_model.py --self-test
+step xprop        python3 scripts/xprop_reset.py
+step xprop_fail   python3 scripts/xprop_reset.py --self-test
 step bench_partition signoff_step "$LOGS/bench_partition" signoff/ref_partition.toml \
     --only lock,design,bench,mutants --out build/signoff/ref_partition.ci
 step bench_top    signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
