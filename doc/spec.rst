@@ -385,7 +385,9 @@ slot.
 The partition grid has M1 rails, M5 and M6 straps, and M5 straps over the macros joined to their M4
 power pins, with supply pins on M6. The top grid has M1 rails in the top's own regions, M5 and M6
 straps there, and M8 and M9 straps over the whole die, joined to the partitions' M6 straps. The M6
-and M8 strap pitch divides the 84.48 um partition spacing.
+and M8 strap pitch divides the 84.48 um partition spacing. M6 and M8 both run horizontally, so they
+are joined through short pairs of M7 straps every 15.36 um, which take about 8% of M7 and leave the
+rest to the top's vertical signal wires over the partitions.
 
 Each SRAM macro counts 1.2 mW at full load. The kit's macro views carry a placeholder internal power
 of 1.345 pJ on each clock edge, so the power and IR runs use run-time copies of the macro Liberty

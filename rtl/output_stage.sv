@@ -6,7 +6,7 @@ module output_stage #(
     parameter int LANES = 4
 ) (
     input  logic                        clk,
-    input  logic                        reset_n,
+    input  logic                        rst_n,
     input  logic                        scan_en,
     input  logic [3:0]                  partition_valid,
     input  logic [3:0][LANES*26-1:0]    partition_data,
@@ -31,6 +31,18 @@ module output_stage #(
     function automatic logic [15:0] larger(input logic [15:0] a, input logic [15:0] b);
         return a > b ? a : b;
     endfunction
+
+    // ========================================================================
+    // Reset, east column
+    // ========================================================================
+    // The column takes rst_n from the pin into its own register, on the same
+    // edge as the top's reset register, because a reset net from the west
+    // column missed the cycle at the det_valid register.
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
 
     // ========================================================================
     // Output register, edge 17

@@ -306,7 +306,7 @@ module ref_builder
         .LANES (LANES)
     ) u_output (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .rst_n           (rst_n),
         .scan_en         (scan_en),
         .partition_valid (partition_valid),
         .partition_data  (partition_data),

@@ -1,0 +1,62 @@
+# ============================================================================
+# detail_place.py : electrical repair, legal placement and reports
+# ============================================================================
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(1, os.path.join(HERE, "..", "partition"))
+
+import regions
+from odb_tools import load, report, start, tcl
+
+design = start()
+tcl(design, "source flow/top/views.tcl")
+block = load(design, "4_2_scan")
+tcl(design, "read_constraints func")
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+# The resizer leaves nets under case analysis alone, so the scan enable, held
+# at 0 in func, would keep its fanout of every flop without buffers. Its case
+# is lifted for the repair and set again for the reports.
+tcl(design, "estimate_parasitics -placement")
+tcl(design, "unset_case_analysis [get_ports scan_en]")
+tcl(design, "repair_design")
+tcl(design, "set_case_analysis 0 [get_ports scan_en]")
+tcl(design, "set_placement_padding -global -left 0 -right 0")
+tcl(design, "detailed_placement")
+tcl(design, "optimize_mirroring")
+tcl(design, "check_placement -verbose")
+
+# Buffers from placement and repair join the supply nets.
+tcl(design, "global_connect")
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Timing is of the top alone, the partitions by their timing models. With
+# both corners loaded, setup binds at the slow one.
+tcl(design, "estimate_parasitics -placement")
+reports = os.environ["REPORTS"]
+timing = os.path.join(reports, "place_timing.txt")
+corner = os.environ["CORNERS"].split()[0]
+tcl(design, f"report_worst_slack -max -digits 1 > {timing}")
+tcl(design, f"report_tns -max -digits 1 >> {timing}")
+tcl(design, f"report_worst_slack -min -digits 1 >> {timing}")
+tcl(design, f"report_checks -path_delay max -scenes {corner} -group_path_count 20 -endpoint_path_count 1 "
+            f"-fields {{slew cap fanout}} -digits 1 >> {timing}")
+tcl(design, f"report_checks -path_delay min -group_path_count 5 -digits 1 >> {timing}")
+tcl(design, f"report_check_types -max_slew -max_capacitance -max_fanout -violators >> {timing}")
+tcl(design, f"utl::redirectFileBegin {os.path.join(reports, 'place_area.txt')}")
+tcl(design, "report_design_area")
+tcl(design, "report_cell_usage")
+tcl(design, "utl::redirectFileEnd")
+
+report("place_regions.txt", regions.utilization_lines(block))
+
+tcl(design, "save_stage 4_place")
+tcl(design, f"write_verilog {os.environ['RESULTS']}/4_place.v")
+tcl(design, f"write_def {os.environ['RESULTS']}/4_place.def")

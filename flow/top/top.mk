@@ -1,0 +1,159 @@
+# ============================================================================
+# top.mk : top-level stages and the partition's placed views
+# ============================================================================
+# Included by the root Makefile after its level rules, whose variables,
+# environments and tools it uses.
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# Until the partition is routed, the top is placed with an abstract and
+# timing models written here from the partition's placed database (estimates).
+# VIEWS_DIR = $(BUILD)/$(PARTITION)/views_final takes the routed views.
+PLACED_VIEWS    := $(BUILD)/$(PARTITION)
+PLACED_LEF      := $(PLACED_VIEWS)/$(PARTITION).lef
+PLACED_LIBS     := $(foreach corner,ss ff tt,$(PLACED_VIEWS)/$(PARTITION)_$(corner).lib)
+
+$($(PARTITION)_STAMPS)/views_placed.sha: FORCE $($(PARTITION)_DIR)/4_place.odb
+	@$(PYTHON) flow/stamp.py $@ "$($(PARTITION)_SETTINGS)" $($(PARTITION)_DIR)/4_place.odb flow/common.tcl \
+	    flow/top/partition_views.tcl $(SDC_DIR)/$(PARTITION).func.sdc $(SDC_DIR)/$(PARTITION).common.sdc
+
+# One session a corner, so that each model holds its own corner's arcs alone.
+$(PLACED_LEF) $(PLACED_LIBS) &: $($(PARTITION)_STAMPS)/views_placed.sha
+	@mkdir -p $($(PARTITION)_DIR)/reports $($(PARTITION)_DIR)/logs
+	@for corner in ss ff tt; do \
+	    log=$($(PARTITION)_DIR)/logs/views_placed_$$corner.log; \
+	    echo "placed views of $(PARTITION) at $$corner, log $$log"; \
+	    env $($(PARTITION)_ENV) CORNERS=$$corner VIEWS=$(PLACED_VIEWS) $(OPENROAD) flow/top/partition_views.tcl \
+	        > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    ! grep "^\[ERROR" $$log || exit 1; \
+	    test -s $(PLACED_VIEWS)/$(PARTITION)_$$corner.lib || { echo "views: no model at $$corner"; exit 1; }; \
+	    cat $($(PARTITION)_DIR)/reports/views_placed_$$corner.txt; \
+	done
+	@test -s $(PLACED_LEF) || { echo "views: no abstract $(PLACED_LEF)"; exit 1; }
+
+$(PARTITION)-placed-views: $(PLACED_LEF) $(PLACED_LIBS)
+
+# ----------------------------------------------------------------------------
+# Top stages
+# ----------------------------------------------------------------------------
+# The stages and databases are named as at the partition, whose scan swap
+# script serves the top too. TOP_BUILD may point elsewhere for a trial.
+VIEWS_DIR       ?= $(PLACED_VIEWS)
+PARTITION_LEF   := $(VIEWS_DIR)/$(PARTITION).lef
+PARTITION_LIBS  := $(foreach corner,ss ff tt,$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
+TOP_BUILD       ?= $($(TOP)_DIR)
+TOP_STAMPS      := $(TOP_BUILD)/stamps
+TOP_LOGS        := $(TOP_BUILD)/logs
+TOP_REPORTS     := $(TOP_BUILD)/reports
+TOP_SETTINGS    := $($(TOP)_SETTINGS) | $(TAP_CELL)
+TOP_ODB_TOOLS   := flow/partition/odb_tools.py flow/partition/scan.py
+TOP_ENV         := $($(TOP)_ENV) RESULTS=$(TOP_BUILD) REPORTS=$(TOP_REPORTS) CHAINS=4 FIRST_CHAIN=32 \
+                   EXTRA_LEF=$(PARTITION_LEF) EXTRA_LIB= PARTITION_VIEWS=$(VIEWS_DIR)
+
+# Runs one top stage, Tcl or Python, with its log under the top's build folder.
+define top_stage
+	@mkdir -p $(TOP_REPORTS) $(TOP_LOGS)
+	@echo "$(1) of $(TOP), log $(TOP_LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if [ -f $(2).py ]; then command="$(OPENROAD_PY) $(2).py"; else command="$(OPENROAD) $(2).tcl"; fi; \
+	env $(TOP_ENV) $$command > $(TOP_LOGS)/$(1).log 2>&1 || { tail -40 $(TOP_LOGS)/$(1).log; exit 1; }; \
+	! grep "^\[ERROR" $(TOP_LOGS)/$(1).log || exit 1; \
+	test -f $(TOP_BUILD)/$(1).odb || { echo "$(1) of $(TOP) wrote no database"; exit 1; }; \
+	echo "$(1) of $(TOP): $$(( $$(date +%s) - start )) s"
+endef
+
+# floorplan, macros, rows, taps and pins
+$(TOP_STAMPS)/floorplan.sha: FORCE $(TOP_BUILD)/1_synth.v $(PARTITION_LEF)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/1_synth.v $(PARTITION_LEF) flow/common.tcl \
+	    flow/top/floorplan.py flow/top/macros.py flow/top/pins.py flow/top/regions.py $(TOP_ODB_TOOLS)
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	$(call top_stage,2_1_floorplan,flow/top/floorplan)
+
+# scan flops
+$(TOP_STAMPS)/swap.sha: FORCE $(TOP_BUILD)/2_1_floorplan.odb
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/2_1_floorplan.odb flow/common.tcl \
+	    flow/partition/scan_swap.py $(TOP_ODB_TOOLS)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/swap.sha
+	$(call top_stage,2_floorplan,flow/partition/scan_swap)
+
+# power grid
+$(TOP_STAMPS)/pdn.sha: FORCE $(TOP_BUILD)/2_floorplan.odb
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/2_floorplan.odb flow/common.tcl \
+	    flow/top/pdn.tcl
+
+$(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn.sha
+	$(call top_stage,3_pdn,flow/top/pdn)
+
+# timing-driven global placement
+$(TOP_STAMPS)/global.sha: FORCE $(TOP_BUILD)/3_pdn.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/3_pdn.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/global_place.tcl $($(TOP)_SDC)
+
+$(TOP_BUILD)/4_1_global.odb: $(TOP_STAMPS)/global.sha
+	$(call top_stage,4_1_global,flow/top/global_place)
+
+# scan chains of the top's own flops and the scan enable tree
+$(TOP_STAMPS)/scan.sha: FORCE $(TOP_BUILD)/4_1_global.odb
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/4_1_global.odb flow/common.tcl \
+	    flow/top/scan_stitch.py flow/top/regions.py $(TOP_ODB_TOOLS)
+
+$(TOP_BUILD)/4_2_scan.odb: $(TOP_STAMPS)/scan.sha
+	$(call top_stage,4_2_scan,flow/top/scan_stitch)
+
+# repair, detailed placement, reports and picture
+$(TOP_STAMPS)/place.sha: FORCE $(TOP_BUILD)/4_2_scan.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/4_2_scan.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/detail_place.py flow/top/regions.py flow/top/picture.py \
+	    $($(TOP)_SDC) $(TOP_ODB_TOOLS)
+
+$(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sha
+	$(call top_stage,4_place,flow/top/detail_place)
+	@head -2 $(TOP_REPORTS)/place_timing.txt
+	@cat $(TOP_REPORTS)/place_regions.txt
+	@$(PYTHON) flow/top/picture.py $(TOP_BUILD)/4_place.def $(PARTITION_LEF) $(TOP_BUILD)/$(TOP)_place.png \
+	    > $(TOP_LOGS)/picture.log 2>&1 || { cat $(TOP_LOGS)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Floorplan checks of both levels
+# ----------------------------------------------------------------------------
+# scripts/check_floorplan.py holds a placed level to the floorplan and scan
+# targets. Each level also has a bad case, a copy of its database damaged by
+# tests/cases/check_floorplan/damage.py, on which the check must fail on
+# every item that the case lists.
+define floorplan_check
+	@mkdir -p $(dir $(3))
+	@env TOP_LAYER=$(TOP_LAYER_$(1)) $(OPENROAD_PY) scripts/check_floorplan.py $(1) $(2) > $(3) 2>&1; \
+	status=$$?; grep -E "^(FAIL|FLOORPLAN)" $(3); \
+	grep -q "^FLOORPLAN PASS" $(3) && [ $$status -eq 0 ] || { echo "log $(3)"; exit 1; }
+endef
+
+define floorplan_case
+	@mkdir -p $(dir $(3))
+	@$(OPENROAD_PY) tests/cases/check_floorplan/damage.py $(1) $(2) $(3).odb > $(3).damage.log 2>&1 \
+	    || { tail -20 $(3).damage.log; exit 1; }
+	@! env TOP_LAYER=$(TOP_LAYER_$(1)) $(OPENROAD_PY) scripts/check_floorplan.py $(1) $(3).odb > $(3).log 2>&1 \
+	    || { echo "check_floorplan.py passed the bad $(1) floorplan"; exit 1; }
+	@grep "^FLOORPLAN FAIL" $(3).log
+	@while read -r item; do \
+	    grep -q "^FAIL $$item:" $(3).log || { echo "check_floorplan.py missed $$item on the bad $(1)"; exit 1; }; \
+	done < tests/cases/check_floorplan/$(1).failures
+	@echo "check_floorplan.py failed the bad $(1) floorplan on every listed item"
+endef
+
+check-floorplan-partition: $($(PARTITION)_DIR)/4_place.odb
+	$(call floorplan_check,$(PARTITION),$<,$($(PARTITION)_DIR)/logs/check_floorplan.log)
+
+check-floorplan-top: $(TOP_BUILD)/4_place.odb
+	$(call floorplan_check,$(TOP),$<,$(TOP_LOGS)/check_floorplan.log)
+
+test-check-floorplan: $($(PARTITION)_DIR)/4_place.odb
+	$(call floorplan_case,$(PARTITION),$<,$(BUILD)/check_floorplan/$(PARTITION)/bad)
+
+test-check-floorplan-top: $(TOP_BUILD)/4_place.odb
+	$(call floorplan_case,$(TOP),$<,$(BUILD)/check_floorplan/$(TOP)/bad)
+
+.PHONY: $(PARTITION)-placed-views check-floorplan-partition check-floorplan-top
+.PHONY: test-check-floorplan test-check-floorplan-top
