@@ -145,9 +145,81 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_STAMPS)/place.sha
 	@$(PYTHON) flow/partition/picture.py $$($(1)_DIR)/4_place.def $$($(1)_DIR)/$(1)_place.png \
 	    > $$($(1)_DIR)/logs/picture.log 2>&1 || (cat $$($(1)_DIR)/logs/picture.log; exit 1)
 
+# clock tree and repair on it
+$$($(1)_STAMPS)/cts.sha: FORCE $$($(1)_DIR)/4_place.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/4_place.odb flow/common.tcl \
+	    flow/partition/clock_tree.tcl flow/partition/reports.tcl $$($(1)_SDC)
+
+$$($(1)_DIR)/5_cts.odb: $$($(1)_STAMPS)/cts.sha
+	$$(call run_stage,$(1),5_cts,flow/partition/clock_tree)
+	@$(PYTHON) scripts/slvt_share.py $$($(1)_DIR)/5_cts.v --top $(1) | tee $$($(1)_DIR)/reports/cts_cells.txt
+
+# global route and repair on its parasitics
+$$($(1)_STAMPS)/global_route.sha: FORCE $$($(1)_DIR)/5_cts.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/5_cts.odb flow/common.tcl \
+	    flow/partition/global_route.tcl flow/partition/reports.tcl $$($(1)_SDC)
+
+$$($(1)_DIR)/6_1_global_route.odb: $$($(1)_STAMPS)/global_route.sha
+	$$(call run_stage,$(1),6_1_global_route,flow/partition/global_route)
+	@sed -n '/Final congestion report/,/^Total/p' $$($(1)_DIR)/logs/6_1_global_route.log | tail -11 \
+	    | tee $$($(1)_DIR)/reports/route_congestion.txt
+
+# detailed route
+$$($(1)_STAMPS)/detail_route.sha: FORCE $$($(1)_DIR)/6_1_global_route.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_1_global_route.odb flow/common.tcl \
+	    flow/partition/detail_route.tcl
+
+$$($(1)_DIR)/6_2_detail_route.odb: $$($(1)_STAMPS)/detail_route.sha
+	$$(call run_stage,$(1),6_2_detail_route,flow/partition/detail_route)
+	@grep "Total wire length\|Total number of vias\|number of violations" $$($(1)_DIR)/logs/6_2_detail_route.log | tail -3
+
+# fill, final database, netlist and routed timing
+$$($(1)_STAMPS)/final.sha: FORCE $$($(1)_DIR)/6_2_detail_route.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_2_detail_route.odb flow/common.tcl \
+	    flow/partition/final.tcl flow/partition/reports.tcl $$($(1)_SDC)
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final.sha
+	$$(call run_stage,$(1),6_final,flow/partition/final)
+	@$(PYTHON) scripts/slvt_share.py $$($(1)_DIR)/6_final.v --top $(1) | tee $$($(1)_DIR)/reports/final_cells.txt
+	@cat $$($(1)_DIR)/reports/final_timing.txt | head -$$(words $(CORNERS))
+
+# GDS and layout picture
+$$($(1)_STAMPS)/gds.sha: FORCE $$($(1)_DIR)/6_final.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_final.def \
+	    flow/partition/stream.py flow/partition/layout_picture.py $(PLATFORM_STAMP)
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_STAMPS)/gds.sha
+	@echo "GDS of $(1), log $$($(1)_DIR)/logs/6_final_gds.log"
+	@$(PYTHON) flow/partition/stream.py $$($(1)_DIR)/6_final.def $$@ $(1) > $$($(1)_DIR)/logs/6_final_gds.log 2>&1 \
+	    || { cat $$($(1)_DIR)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $$($(1)_DIR)/logs/6_final_gds.log
+	@$(PYTHON) flow/partition/layout_picture.py $$@ $$($(1)_DIR)/$(1)_route.png \
+	    > $$($(1)_DIR)/logs/route_picture.log 2>&1 || { cat $$($(1)_DIR)/logs/route_picture.log; exit 1; }
+
+# abstract and timing models of the routed level, one session a corner
+$(1)_VIEWS := $$($(1)_DIR)/views_final
+$$($(1)_STAMPS)/views_final.sha: FORCE $$($(1)_DIR)/6_final.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_final.odb flow/common.tcl \
+	    flow/partition/views.tcl $$($(1)_SDC)
+
+$$($(1)_VIEWS)/$(1).lef $$(foreach corner,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(corner).lib) &: $$($(1)_STAMPS)/views_final.sha
+	@mkdir -p $$($(1)_VIEWS) $$($(1)_DIR)/logs
+	@for corner in ss ff tt; do \
+	    echo "views of $(1) at $$$$corner, log $$($(1)_DIR)/logs/views_final_$$$$corner.log"; \
+	    env $$($(1)_ENV) CORNERS=$$$$corner VIEWS=$$($(1)_VIEWS) $(OPENROAD) flow/partition/views.tcl \
+	        > $$($(1)_DIR)/logs/views_final_$$$$corner.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/views_final_$$$$corner.log; exit 1; }; \
+	    ! grep "^\[ERROR" $$($(1)_DIR)/logs/views_final_$$$$corner.log || exit 1; \
+	    test -s $$($(1)_VIEWS)/$(1)_$$$$corner.lib || { echo "views: no model at $$$$corner"; exit 1; }; \
+	    cat $$($(1)_DIR)/reports/views_final_$$$$corner.txt; \
+	done
+
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
 $(1)-place: $$($(1)_DIR)/4_place.odb
+$(1)-cts: $$($(1)_DIR)/5_cts.odb
+$(1)-route: $$($(1)_DIR)/6_final.odb
+$(1)-gds: $$($(1)_DIR)/6_final.gds
+$(1)-views: $$($(1)_VIEWS)/$(1).lef
 
 # trial global route for congestion, no database kept
 $(1)-congestion: $$($(1)_DIR)/4_place.odb
@@ -156,7 +228,7 @@ $(1)-congestion: $$($(1)_DIR)/4_place.odb
 	    || (tail -30 $$($(1)_DIR)/logs/congestion.log; exit 1)
 	@sed -n '/Final congestion report/,/^Total/p' $$($(1)_DIR)/logs/congestion.log | tee $$($(1)_DIR)/reports/congestion.txt
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-congestion
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-congestion $(1)-cts $(1)-route $(1)-gds $(1)-views
 endef
 
 # Runs one stage script, Tcl or Python, with its log under build/LEVEL/logs.
@@ -232,3 +304,13 @@ ci-flow: $(BUILD)/$(PARTITION)/4_place.odb test-checks
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/platform $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci compare
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+compare:
+	$(PYTHON) scripts/compare_model.py

@@ -1,0 +1,145 @@
+# ============================================================================
+# clock_tree.tcl : clock tree, then timing repair on the built tree
+# ============================================================================
+source flow/common.tcl
+source flow/partition/reports.tcl
+read_db $results/4_place.odb
+apply_settings
+read_constraints func
+
+set block  [ord::get_db_block]
+set timing $reports/cts_timing.txt
+set clocks $reports/cts_clock.txt
+file delete -force $timing $clocks
+
+# ----------------------------------------------------------------------------
+# Bank macros off the clock net
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the flops. Their clock pins are taken off clk for the build and fed
+# from the register tree afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $macro_pins] macro clock pins taken off clk"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set clock_buffer BUFx12_ASAP7_75t_[string index $::env(TAP_CELL) end]
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Bank macros on the register tree
+# ----------------------------------------------------------------------------
+# The free tree is walked from clk through buffers alone, so that no macro
+# hangs behind a clock gate. A leaf is a buffer that drives flop clock pins.
+proc free_leaves {block} {
+    set leaves {}
+    set nets [list [$block findNet clk]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    lappend next $output
+                } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+                    set driver [$net getFirstOutput]
+                    if {$driver ne "NULL"} {
+                        dict set leaves [[$driver getInst] getName] [$driver getInst]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict values $leaves]
+}
+
+# Each macro gets a buffer of its own, driven by the net that feeds the
+# nearest leaf, so that it sees about the flops' insertion delay.
+set leaves [free_leaves $block]
+set macro_buffer BUFx4_ASAP7_75t_[string index $::env(TAP_CELL) end]
+set clock_net [$block findNet clk]
+set index 0
+foreach iterm $macro_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set distance 1e30
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $leaf
+        }
+    }
+    set feed [[$best findITerm A] getNet]
+    $iterm connect $feed
+    set inst  [$iterm getInst]
+    set box   [$inst getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set place_x [expr {([$box xMin] - $micron) / double($micron)}]
+    } else {
+        set place_x [expr {([$box xMax] + $micron) / double($micron)}]
+    }
+    insert_buffer -buffer_cell $macro_buffer -load_pins [get_pins [$inst getName]/clk] \
+        -location [list $place_x [expr {$y / double($micron)}]] \
+        -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
+    puts [format "clock tree: %s fed from %s (%s), %.1f um from its leaf" [$inst getName] \
+        [$feed getName] [$best getName] [expr {$distance / double($micron)}]]
+    incr index
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean arrival at the registers, which the SDC
+# reads from the tree once it is built.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_corner_slack $timing "after tree"
+report_clock_tree $clocks
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The scan enable is left free, as at placement, so that hold is also
+# repaired on the shift paths into every SI pin.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 15 -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_corner_slack $timing "after repair"
+report_clock_tree $clocks
+report_paths $timing
+utl::redirectFileBegin $reports/cts_area.txt
+report_design_area
+report_cell_usage
+utl::redirectFileEnd
+
+save_stage 5_cts
+write_verilog $results/5_cts.v

@@ -1,0 +1,45 @@
+# ============================================================================
+# views.tcl : abstract and timing model of the routed partition
+# ============================================================================
+# One corner is loaded in each session. With several loaded, every model
+# gets the slow corner's clock-to-output, which hides hold misses at the top.
+source flow/common.tcl
+
+if {[llength $::env(CORNERS)] != 1} {
+    error "the views are written one corner a session, not for $::env(CORNERS)"
+}
+set corner $::env(CORNERS)
+set views  $::env(VIEWS)
+
+read_db $results/6_final.odb
+apply_settings
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# write_timing_model counts the driving cell of every input into its arcs,
+# the clock's too, so set_driving_cell is skipped while the SDC is read. The
+# tree is built, so the model carries its insertion delay.
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints func
+rename set_driving_cell ""
+rename set_driving_cell_skipped set_driving_cell
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+
+set summary $reports/views_final_$corner.txt
+set stream [open $summary w]
+puts $stream [format "%s views at %s: setup WNS %.1f hold WNS %.1f clock latency %.1f" $level $corner \
+    [sta::worst_slack -max] [sta::worst_slack -min] [mean_clock_arrival clk]]
+close $stream
