@@ -6,12 +6,15 @@
 Reference Builder Runs
 ==========================
 
-Each run below was made from the commit given, at SS with the SDC's derates. Slack figures before
-the clock tree use ideal clocks. Figures that rest on the macros' typical-only views are
-estimates.
+Each run below was made at SS with the SDC's derates. Slack figures before the clock tree use ideal
+clocks, and figures that rest on the macros' typical-only views are estimates.
 
-=====  =============  ===========  =========  ========  =========  ========  =====  ==========  ==============
-Run    Level          Stage        WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
-=====  =============  ===========  =========  ========  =========  ========  =====  ==========  ==============
-R01    ref_partition  placement    +158.7     0         -6.8       0         n/a    9,788       r01_partition_place.rst
-=====  =============  ===========  =========  ========  =========  ========  =====  ==========  ==============
+=====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
+Run    Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Commit   Record
+=====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
+R01    ref_partition  placement     +158.7    0         -6.8       0         n/a    9,788       48bce31  r01_partition_place.rst
+R02    ref_builder    placement     +44.8     0         -9.7       n/a       n/a    82,194      780a266  r02_top_place.rst
+R03    ref_builder    bench         n/a       n/a       n/a        n/a       n/a    n/a         52b280c  r03_bench.rst
+=====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
+
+The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
