@@ -15,6 +15,7 @@ Run    Level          Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC
 R01    ref_partition  placement     +158.7    0         -6.8       0         n/a    9,788       48bce31  r01_partition_place.rst
 R02    ref_builder    placement     +44.8     0         -9.7       n/a       n/a    82,194      780a266  r02_top_place.rst
 R03    ref_builder    bench         n/a       n/a       n/a        n/a       n/a    n/a         52b280c  r03_bench.rst
+R04    ref_partition  route         +123.3    0         +4.6       0         0      10,450      6b435f2  r04_partition_route.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
