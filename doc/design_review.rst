@@ -84,14 +84,14 @@ sign-off, and medium where it would give wrong results in some operating case.
      - medium
      - Working copies loaded at a tile's first beat, ``trim`` travels with each position,
        updates carry their copy (spec 2.7, 2.8).
-     - bench ``test=config``, writes in every cycle of a tile
+     - bench ``test=config_sweep`` and ``test=swap_sweep``, writes in every cycle of a tile
    * - R10
      - After ``s_axi_aresetn`` alone a surviving response flag raised RVALID, and a one-cycle
        ``rst_n`` cleared a request that the AXI side never saw end.
      - medium
      - Either reset clears both sides of every request, ``rst_n`` ends ``clk``-side accesses
        with SLVERR and lasts at least two ``aclk`` cycles (spec 5.2).
-     - bench ``test=resets``, each reset alone and together in each cycle of a transfer
+     - bench ``test=resets`` and ``test=reset_sweep``, each reset alone and together in each cycle of a transfer
    * - R11
      - A tile cut short made the next tile rewrite a buffer still being read, and a reset released
        in mid tile shifted every later tile.
