@@ -171,7 +171,7 @@ $$($(1)_STAMPS)/detail_route.sha: FORCE $$($(1)_DIR)/6_1_global_route.odb
 
 $$($(1)_DIR)/6_2_detail_route.odb: $$($(1)_STAMPS)/detail_route.sha
 	$$(call run_stage,$(1),6_2_detail_route,flow/partition/detail_route)
-	@grep "Total wire length\|Total number of vias\|number of violations" $$($(1)_DIR)/logs/6_2_detail_route.log | tail -3
+	@grep "Total wire length =\|Total number of vias\|Number of violations" $$($(1)_DIR)/logs/6_2_detail_route.log | tail -3
 
 # fill, final database, netlist and routed timing
 $$($(1)_STAMPS)/final.sha: FORCE $$($(1)_DIR)/6_2_detail_route.odb

@@ -13,6 +13,13 @@ set clocks $reports/cts_clock.txt
 file delete -force $timing $clocks
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Each switching port meets a buffer first. Without one, the scan ports sit
+# straight on the chains' end flops and SI pins, and in_valid on its gates.
+buffer_ports -inputs -outputs -buffer_cell [lindex $::env(BUFFER_CELL) 0]
+
+# ----------------------------------------------------------------------------
 # Bank macros off the clock net
 # ----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own, which clocks them well

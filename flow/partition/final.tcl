@@ -13,9 +13,12 @@ file delete -force $timing
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them.
-set vt [string index $::env(TAP_CELL) end]
-filler_placement [list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt]
+# the wires above them. Each threshold voltage's rows take its own fillers.
+set fillers {}
+foreach tag {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
