@@ -42,6 +42,7 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
+step platform     make platform
 step model        python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step arithmetic   python3 tests/check_lane_arithmetic.py
 step compare      python3 scripts/compare_model.py

@@ -24,13 +24,19 @@ sdc  = ["flow/sdc/ref_builder.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros and the hardened partition
 # ----------------------------------------------------------------------------
+# The kit's view charges a placeholder 1.345 pJ a clock edge. The copy without
+# internal power and leakage leaves the specification's 1.2 mW a macro.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+lib   = { slow = "build/platform/asap7/lib/power/fakeregfile_128x64.lib", typical = "build/platform/asap7/lib/power/fakeregfile_128x64.lib", fast = "build/platform/asap7/lib/power/fakeregfile_128x64.lib" }
 
+# The kit's view charges a placeholder 1.345 pJ a clock edge. The copy without
+# internal power and leakage leaves the specification's 1.2 mW a macro.
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib   = { slow = "build/platform/asap7/lib/power/fakeram7_128x64.lib", typical = "build/platform/asap7/lib/power/fakeram7_128x64.lib", fast = "build/platform/asap7/lib/power/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "ref_partition"

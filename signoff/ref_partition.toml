@@ -23,9 +23,12 @@ sdc  = ["flow/sdc/ref_partition.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Macros and inserted logic
 # ----------------------------------------------------------------------------
+# The kit's view charges a placeholder 1.345 pJ a clock edge. The copy without
+# internal power and leakage leaves the specification's 1.2 mW a macro.
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib   = { slow = "build/platform/asap7/lib/power/fakeram7_128x64.lib", typical = "build/platform/asap7/lib/power/fakeram7_128x64.lib", fast = "build/platform/asap7/lib/power/fakeram7_128x64.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -76,3 +79,10 @@ name      = ["scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 4.0]
 load_ff   = 3.0
+
+# ----------------------------------------------------------------------------
+# Registers merged by synthesis
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["gather_valid*", "u_control.read_valid*"]
+reason    = "the lanes' valid registers hold equal values, and synthesis merges them into one"
