@@ -16,6 +16,7 @@ R01    ref_partition  placement     +158.7    0         -6.8       0         n/a
 R02    ref_builder    placement     +44.8     0         -9.7       n/a       n/a    82,194      780a266  r02_top_place.rst
 R03    ref_builder    bench         n/a       n/a       n/a        n/a       n/a    n/a         52b280c  r03_bench.rst
 R04    ref_partition  route         +123.3    0         +4.6       0         0      10,450      6b435f2  r04_partition_route.rst
+R05    ref_partition  sign-off      +123.3    0         +4.7       0         0      10,365      6b435f2  r05_partition_signoff.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
