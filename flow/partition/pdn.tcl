@@ -33,8 +33,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # M5 straps cross each macro's horizontal M4 supply pins and meet the M6
 # straps above.
+# The halo ends half a row off the macro edge. A halo that ends on a rail
+# leaves that rail without vias, so it carries its cells' current along M1 and
+# M2 for about 40 um over a back to back macro pair.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_128x64 \
-    -halo {1.0 0.54 1.0 0.54}
+    -halo {1.0 0.27 1.0 0.27}
 add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch 3.84 -offset 1.920
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
