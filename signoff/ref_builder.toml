@@ -40,9 +40,9 @@ lib   = { slow = "build/platform/asap7/lib/power/fakeram7_128x64.lib", typical =
 
 [[macro]]
 name = "ref_partition"
-lef  = "build/ref_partition/ref_partition.lef"
+lef  = "build/ref_partition/views_final/ref_partition.lef"
 gds  = "build/ref_partition/6_final.gds"
-lib  = { slow = "build/ref_partition/ref_partition_ss.lib", typical = "build/ref_partition/ref_partition_tt.lib", fast = "build/ref_partition/ref_partition_ff.lib" }
+lib  = { slow = "build/ref_partition/views_final/ref_partition_ss.lib", typical = "build/ref_partition/views_final/ref_partition_tt.lib", fast = "build/ref_partition/views_final/ref_partition_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Inserted logic and allowed structure

@@ -39,7 +39,7 @@ $(PARTITION)-placed-views: $(PLACED_LEF) $(PLACED_LIBS)
 # ----------------------------------------------------------------------------
 # The stages and databases are named as at the partition, whose scan swap
 # script serves the top too. TOP_BUILD may point elsewhere for a trial.
-VIEWS_DIR       ?= $(PLACED_VIEWS)
+VIEWS_DIR       ?= $(BUILD)/$(PARTITION)/views_final
 PARTITION_LEF   := $(VIEWS_DIR)/$(PARTITION).lef
 PARTITION_LIBS  := $(foreach corner,ss ff tt,$(VIEWS_DIR)/$(PARTITION)_$(corner).lib)
 TOP_BUILD       ?= $($(TOP)_DIR)
@@ -115,6 +115,67 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sha
 	@cat $(TOP_REPORTS)/place_regions.txt
 	@$(PYTHON) flow/top/picture.py $(TOP_BUILD)/4_place.def $(PARTITION_LEF) $(TOP_BUILD)/$(TOP)_place.png \
 	    > $(TOP_LOGS)/picture.log 2>&1 || { cat $(TOP_LOGS)/picture.log; exit 1; }
+
+# clock tree, partition balance and repair on the tree
+$(TOP_STAMPS)/cts.sha: FORCE $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/clock_tree.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(call top_stage,5_cts,flow/top/clock_tree)
+	@cat $(TOP_REPORTS)/cts_timing.txt | grep "^after"
+	@grep "^after repair" $(TOP_REPORTS)/cts_balance.txt
+
+# global route and repair on its parasitics
+$(TOP_STAMPS)/global_route.sha: FORCE $(TOP_BUILD)/5_cts.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/5_cts.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/global_route.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+
+$(TOP_BUILD)/6_1_global_route.odb: $(TOP_STAMPS)/global_route.sha
+	$(call top_stage,6_1_global_route,flow/top/global_route)
+	@sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/6_1_global_route.log | tail -11 \
+	    | tee $(TOP_REPORTS)/route_congestion.txt
+	@grep "^global route\|^after route" $(TOP_REPORTS)/route_timing.txt
+
+# detailed route
+$(TOP_STAMPS)/detail_route.sha: FORCE $(TOP_BUILD)/6_1_global_route.odb
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_1_global_route.odb $(PARTITION_LEF) flow/common.tcl \
+	    flow/top/detail_route.tcl
+
+$(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route.sha
+	$(call top_stage,6_2_detail_route,flow/top/detail_route)
+	@grep "Total wire length =\|Total number of vias\|Number of violations" $(TOP_LOGS)/6_2_detail_route.log | tail -3
+
+# fill, final database, netlist, DEF and routed timing
+$(TOP_STAMPS)/final.sha: FORCE $(TOP_BUILD)/6_2_detail_route.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_2_detail_route.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/final.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.sha
+	$(call top_stage,6_final,flow/top/final)
+	@grep "^routed" $(TOP_REPORTS)/final_timing.txt
+
+# GDS with the partition's layout merged in, and the layout picture
+PARTITION_GDS   ?= $(BUILD)/$(PARTITION)/6_final.gds
+
+$(TOP_STAMPS)/gds.sha: FORCE $(TOP_BUILD)/6_final.odb $(PARTITION_GDS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_final.def $(PARTITION_GDS) \
+	    flow/top/stream.py flow/top/layout_picture.py $(PLATFORM_STAMP)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.sha
+	@echo "GDS of $(TOP), log $(TOP_LOGS)/6_final_gds.log"
+	@env $(TOP_ENV) $(PYTHON) flow/top/stream.py $(TOP_BUILD)/6_final.def $@ $(TOP) $(PARTITION_GDS) \
+	    > $(TOP_LOGS)/6_final_gds.log 2>&1 || { cat $(TOP_LOGS)/6_final_gds.log; exit 1; }
+	@tail -1 $(TOP_LOGS)/6_final_gds.log
+	@$(PYTHON) flow/top/layout_picture.py $@ $(TOP_BUILD)/$(TOP)_route.png \
+	    > $(TOP_LOGS)/route_picture.log 2>&1 || { cat $(TOP_LOGS)/route_picture.log; exit 1; }
+
+$(TOP)-cts: $(TOP_BUILD)/5_cts.odb
+$(TOP)-global-route: $(TOP_BUILD)/6_1_global_route.odb
+$(TOP)-route: $(TOP_BUILD)/6_final.odb
+$(TOP)-gds: $(TOP_BUILD)/6_final.gds
+
+.PHONY: $(TOP)-cts $(TOP)-global-route $(TOP)-route $(TOP)-gds
 
 # ----------------------------------------------------------------------------
 # Floorplan checks of both levels

@@ -1,0 +1,86 @@
+# ============================================================================
+# global_route.tcl : top global route, repair and antennas
+# ============================================================================
+source flow/common.tcl
+source flow/top/views.tcl
+source flow/partition/reports.tcl
+read_db $results/5_cts.odb
+apply_settings
+set ::clock_tree_built 1
+read_constraints func
+
+set timing $reports/route_timing.txt
+file delete -force $timing
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+# Signals route on M2 to M7 and the tree on M4 to M7 (apply_settings), with
+# M8 and M9 left to the grid. The partitions' abstracts block M1 to M6 over
+# them, so only M7 crosses a partition. M2 carries the cells' pin access and
+# the doubled M1 rails, so it gives up half of its tracks. Above it a tenth is
+# held back: the north strip's histogram and register file nets overflowed
+# M4 and M6 by 2,800 with the partition's quarter.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-$::env(TOP_LAYER) 0.10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Without -allow_congestion, an overflow left after the congestion
+# iterations stops the stage.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_corner_slack $timing "global route"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+unset_case_analysis [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Hold into aclk is left out and the repair is bounded, as after the tree.
+set_false_path -hold -to [get_clocks aclk]
+repair_timing -hold -hold_margin 10 -max_iterations 1000 -verbose
+unset_path_exceptions -hold -to [get_clocks aclk]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+set_case_analysis 0 [get_ports scan_en]
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# Diodes are inserted only where the technology gives antenna rules.
+set rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr rules
+    }
+}
+if {$rules} {
+    repair_antennas -iterations 5
+    check_placement -verbose
+} else {
+    puts "antennas: the technology LEF gives no antenna rule, no diode is inserted"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_corner_slack $timing "after route repair"
+report_clock_tree $reports/route_clock.txt
+report_paths $timing
+
+save_stage 6_1_global_route
