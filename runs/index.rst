@@ -17,6 +17,7 @@ R02    ref_builder    placement     +44.8     0         -9.7       n/a       n/a
 R03    ref_builder    bench         n/a       n/a       n/a        n/a       n/a    n/a         52b280c  r03_bench.rst
 R04    ref_partition  route         +123.3    0         +4.6       0         0      10,450      6b435f2  r04_partition_route.rst
 R05    ref_partition  sign-off      +123.3    0         +4.7       0         0      10,365      6b435f2  r05_partition_signoff.rst
+R06    ref_partition  sign-off      +121.2    0         -0.4       0         0      10,385      5a84ec6  r06_partition_signoff.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
