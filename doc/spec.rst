@@ -276,16 +276,16 @@ Both resets are synchronous and active low. ``rst_n`` resets the ``clk`` domain 
 ``s_axi_aresetn`` the ``aclk`` domain. No flip-flop has an asynchronous set or reset. Datapath
 registers and macro contents have no reset.
 
-=================  ============================  ==========================================
-Reset              Minimum length                Effect
-=================  ============================  ==========================================
-``rst_n``          4 ``clk`` cycles (2 ``aclk``)  clears the ``clk`` domain, drops input beats,
-                                                 holds ``det_valid`` low, ends ``clk``-side
-                                                 AXI accesses with SLVERR, clears both
-                                                 histogram copies after release
-``s_axi_aresetn``  2 ``aclk`` cycles             clears the AXI slave and both sides of every
-                                                 request and response between the domains
-=================  ============================  ==========================================
+=================  ==============================  ===============================================
+Reset              Minimum length                  Effect
+=================  ==============================  ===============================================
+``rst_n``          4 ``clk`` cycles (2 ``aclk``)   clears the ``clk`` domain, drops input beats,
+                                                   holds ``det_valid`` low, ends ``clk``-side
+                                                   AXI accesses with SLVERR, clears both
+                                                   histogram copies after release
+``s_axi_aresetn``  2 ``aclk`` cycles               clears the AXI slave and both sides of every
+                                                   request and response between the domains
+=================  ==============================  ===============================================
 
 ``rst_n`` is sampled by a register at its pin. A beat sampled at an edge at which ``rst_n`` is
 sampled low is dropped, and the first beat sampled with ``rst_n`` high can start a tile.
