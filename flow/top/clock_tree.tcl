@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl : top clock tree, partition balance and repair
+# clock_tree.tcl : top clock tree, trunk and branch balance
 # ============================================================================
 source flow/common.tcl
 source flow/top/views.tcl
@@ -58,14 +58,13 @@ puts "clock tree: [dict size $regfiles] register files and [dict size $partition
 # A tree over the whole die puts its branch buffers over the partitions, and
 # legalization then moved them up to 125 um, with 400 ps of skew. Each
 # region gets a root buffer of its own at the middle of its sinks, so that
-# its tree stays inside it, and the trunk from the clock pin is buffered
-# afterwards. The regions are not delayed to match each other: buffer chains
-# that evened them out raised the insertion delay to 600 ps, and the 5% OCV
-# on it gave 2,400 hold misses that 4,000 buffers did not repair.
+# its tree stays inside it. The roots hang on the trunk built below. The
+# west column is split in three, since one tree over its 330 um spread its
+# registers' arrivals over 50 ps.
 proc region_of {block x y} {
     set micron [$block getDbUnitsPerMicron]
     if {$x < 19.20 * $micron} {
-        return west
+        return west_[expr {min(2, int($y / (112.0 * $micron)))}]
     } elseif {$x > 269.76 * $micron} {
         return east
     }
@@ -76,12 +75,19 @@ set clock_buffer BUFx12_ASAP7_75t_$vt
 set clock_master [[ord::get_db] findMaster $clock_buffer]
 set clock_net [$block findNet clk]
 set sinks {}
+set gates {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        $iterm disconnect
+        dict set gates [[$iterm getInst] getName] [region_of $block $x $y]
+        continue
+    }
     dict lappend sinks [region_of $block $x $y] $iterm
 }
 set tree_nets {}
+set roots {}
 dict for {region iterms} $sinks {
     set sum_x 0
     set sum_y 0
@@ -93,7 +99,6 @@ dict for {region iterms} $sinks {
     set buffer [odb::dbInst_create $block $clock_master clkbuf_region_$region]
     set net [odb::dbNet_create $block clk_$region]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm disconnect
@@ -101,8 +106,103 @@ dict for {region iterms} $sinks {
     }
     $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
     $buffer setPlacementStatus PLACED
+    dict set roots $region $buffer
     lappend tree_nets clk_$region
     puts "clock tree: [llength $iterms] sinks in the $region region"
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# The clock pin lies at the south-west corner. The trunk climbs the west
+# column, with taps for the partitions beside their clock pins, for the west
+# root and for the north root, and reaches the east column through the
+# channel between partitions 1 and 2. A trunk through the north strip and
+# down the east column had 13 stages and put the east's registers 640 ps
+# after the clock pin. The channel's wire has no row for a repeater, and its
+# delay does not scale with the cells' from the slow corner to the fast one.
+# The branches are balanced with delay buffers once the region trees are
+# built.
+proc place_buffer {block master name x y} {
+    set micron [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc drive {block inst net_name} {
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+set trunk_nets {}
+set feed $clock_net
+foreach {name y} {west_0 9.0 west_1 88.0 west_2 171.0 west_3 255.0 west_4 335.0} {
+    set inst [place_buffer $block $trunk_master clkbuf_trunk_$name 9.0 $y]
+    [$inst findITerm A] connect $feed
+    set feed [drive $block $inst clknet_trunk_$name]
+    dict set trunk_nets $name $feed
+}
+set channel [place_buffer $block $trunk_master clkbuf_trunk_channel 14.0 171.0]
+[$channel findITerm A] connect [dict get $trunk_nets west_2]
+set channel_net [drive $block $channel clknet_trunk_channel]
+set east_entry [place_buffer $block $trunk_master clkbuf_trunk_east 274.0 171.0]
+[$east_entry findITerm A] connect $channel_net
+dict set trunk_nets east [drive $block $east_entry clknet_trunk_east]
+
+# Branch roots and the trunk nets that feed them. A clock gate is a branch
+# of its own, fed from the trunk net nearest to it in its region.
+proc nearest_net {block nets names x y} {
+    set best ""
+    set distance 1e30
+    foreach name $names {
+        set net [dict get $nets $name]
+        lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+        set d [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $net
+        }
+    }
+    return $best
+}
+
+set west_taps {west_0 west_1 west_2 west_3 west_4}
+set region_taps [dict create west_0 $west_taps west_1 $west_taps west_2 $west_taps north {west_4} east {east}]
+set branches {}
+dict for {region root} $roots {
+    lassign [$root getLocation] x y
+    dict set branches [$root getName] [nearest_net $block $trunk_nets [dict get $region_taps $region] $x $y]
+}
+dict for {name region} $gates {
+    lassign [[$block findInst $name] getLocation] x y
+    dict set branches $name [nearest_net $block $trunk_nets [dict get $region_taps $region] $x $y]
+}
+
+# Partitions: a buffer beside each clock pin, fed from the trunk net nearest
+# in height.
+set index 0
+dict for {name pin} $partitions {
+    lassign [$pin getAvgXY] found x y
+    set buffer [place_buffer $block $clock_master clkbuf_partition_$index 17.28 [expr {$y / double($micron)}]]
+    $pin connect [drive $block $buffer clknet_partition_$index]
+    dict set branches clkbuf_partition_$index [nearest_net $block $trunk_nets $west_taps [expr {round(9.0 * $micron)}] $y]
+    incr index
+}
+
+proc branch_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+dict for {name net} $branches {
+    [branch_input [$block findInst $name]] connect $net
 }
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -117,13 +217,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+# The builder's wire repair is left out. It found long wires only on the
+# trunk, and put a repeater for the channel's wire over a partition, where
+# legalization moved it far off.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets $tree_nets \
-    -sink_clustering_enable -repair_clock_nets
-repair_clock_nets
+    -sink_clustering_enable
 
 # The builder's latency balancing puts a chain of about 25 delay buffers
 # ahead of the clock gates, which clocked aclk 700 ps after clk. The chains
-# are taken out, and the gates are hung on the tree by measured arrival below.
+# are taken out, and the gates are balanced with the other branches below.
 proc bypass {block inst} {
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -202,18 +304,19 @@ dict for {name pins} $regfiles {
         }
     }
     set feed [[$best findITerm A] getNet]
-    foreach iterm $pins {
-        $iterm connect $feed
-    }
     set box [[$block findInst $name] getBBox]
     if {$x - [$box xMin] < [$box xMax] - $x} {
         set place_x [expr {([$box xMin] - $micron) / double($micron)}]
     } else {
         set place_x [expr {([$box xMax] + $micron) / double($micron)}]
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -load_pins [get_pins [list $name/wclk $name/rclk]] \
-        -location [list $place_x [expr {$y / double($micron)}]] \
-        -buffer_name clkbuf_regfile_$index -net_name clknet_regfile_$index
+    set buffer [place_buffer $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt] clkbuf_regfile_$index \
+        $place_x [expr {$y / double($micron)}]]
+    [$buffer findITerm A] connect $feed
+    set net [drive $block $buffer clknet_regfile_$index]
+    foreach iterm $pins {
+        $iterm connect $net
+    }
     puts [format "clock tree: %s fed from %s (%s), %.1f um from its leaf" $name \
         [$feed getName] [$best getName] [expr {$distance / double($micron)}]]
     incr index
@@ -229,13 +332,8 @@ read_constraints func
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Gates and partitions on the register tree
+# Arrivals
 # ----------------------------------------------------------------------------
-# Each branch root (a clock gate's CLK, a partition's clk) is fed from the
-# tree net whose arrival at the slow corner is nearest the mean arrival at
-# the top's registers less the branch's own delay. The wire to a distant net
-# adds delay that the arrival does not show, so distance is charged at
-# 0.2 ps/um.
 proc pin_arrival {pin corner} {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     foreach clock [dict keys $times] {
@@ -244,31 +342,6 @@ proc pin_arrival {pin corner} {
         }
     }
     return ""
-}
-
-proc choose_feed {block tree location target corner} {
-    lassign $location x y
-    set micron [expr {double([$block getDbUnitsPerMicron])}]
-    set best ""
-    set error 1e30
-    foreach net $tree {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / $micron}]
-        set arrival [pin_arrival [get_pins [[$driver getInst] getName]/Y] $corner]
-        if {$arrival eq ""} continue
-        set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
-        if {$cost < $error} {
-            set error $cost
-            set best $net
-            set best_arrival $arrival
-        }
-    }
-    if {$best eq ""} {
-        error "no clock tree net has an arrival at $corner"
-    }
-    return [list $best $best_arrival]
 }
 
 # Registers behind a gate, through the buffers of its own tree
@@ -310,67 +383,115 @@ proc view_insertion {corner} {
     return [expr {($shortest + $longest) / 2.0}]
 }
 
-lassign [free_tree $block] leaves tree
-
-set corner [lindex $::env(CORNERS) 0]
-set top    [mean_clock_arrival clk $corner]
-set on_tree {}
-foreach net $tree {
-    dict set on_tree [$net getName] 1
-}
-
-# Gates: the branch delay is the mean arrival behind the gate less the
-# arrival at its CLK.
-set gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {![dict exists $on_tree [[$clock_pin getNet] getName]]} continue
-    set registers [gated_registers [[$inst findITerm GCLK] getNet]]
-    if {![llength $registers]} continue
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# Each branch (a region root, a partition's buffer) reaches its registers
+# after an insertion delay of its own. Delay buffers ahead of the earlier
+# branches bring each to the latest. Their count is taken from both corners,
+# since the trunk's wires scale less than cells from the slow corner to the
+# fast one, and is corrected over a few rounds of measurement.
+proc branch_arrival {block name corner} {
+    set inst [$block findInst $name]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+    } else {
+        set net [[$inst findITerm Y] getNet]
+    }
+    if {[string match clkbuf_partition_* $name]} {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "clk"} {
+                set pin [get_pins [[$iterm getInst] getName]/clk]
+                return [expr {[pin_arrival $pin $corner] + [view_insertion $corner]}]
+            }
+        }
+        error "$name drives no partition clock pin"
+    }
     set times {}
-    foreach pin $registers {
+    foreach pin [gated_registers $net] {
         lappend times {*}[pin_arrival $pin $corner]
     }
-    set branch [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [pin_arrival [get_pins [$inst getName]/CLK] $corner]}]
-    lassign [choose_feed $block $tree [$inst getLocation] [expr {$top - $branch}] $corner] feed arrival
-    dict set gates [$inst getName] $feed
-    puts [format "clock tree: gate %s (%d registers, branch %.1f ps) fed from %s at %.1f ps for %.1f ps" \
-        [$inst getName] [llength $registers] $branch [$feed getName] $arrival [expr {$top - $branch}]]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Partitions: the branch delay is a new buffer beside the pin, taken as
-# 30 ps, and the view's insertion delay.
-set feeds {}
-set target [expr {$top - [view_insertion $corner] - 30.0}]
-dict for {name pin} $partitions {
-    lassign [$pin getAvgXY] found x y
-    lassign [choose_feed $block $tree [list $x $y] $target $corner] feed arrival
-    dict set feeds $name $feed
-    puts [format "clock tree: partition %s fed from %s at %.1f ps for %.1f ps" $name [$feed getName] $arrival $target]
-}
-
-# The edits are made in the database, since the resizer's insert_buffer
-# stops on the parasitics estimated for the choices above.
-dict for {name feed} $gates {
-    set clock_pin [[$block findInst $name] findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $feed
-}
-
-set index 0
-dict for {name pin} $partitions {
-    lassign [$pin getAvgXY] found x y
-    set buffer [odb::dbInst_create $block $clock_master clkbuf_partition_$index]
-    set net [odb::dbNet_create $block clknet_partition_$index]
+proc add_delay {block name master} {
+    set input [branch_input [$block findInst $name]]
+    set feed [$input getNet]
+    set tag [regsub -all {[^A-Za-z0-9]+} $name _]
+    set index 0
+    while {[$block findInst clkdly_${tag}_$index] ne "NULL"} {
+        incr index
+    }
+    set cell [odb::dbInst_create $block $master clkdly_${tag}_$index]
+    set net [odb::dbNet_create $block clknet_dly_${tag}_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [dict get $feeds $name]
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation [expr {round(17.28 * $micron)}] $y
-    $buffer setPlacementStatus PLACED
-    incr index
+    [$cell findITerm A] connect $feed
+    [$cell findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $cell setLocation {*}[[$block findInst $name] getLocation]
+    $cell setPlacementStatus PLACED
 }
+
+# Branches are balanced in the mean of both corners, since the channel's
+# wire makes the east early at the slow corner when it is on time at the
+# fast one. With both corners in one session, aclk keeps the slow corner's
+# latency up to the divider at the fast corner too, so the divider's gate is
+# set to the north root's arrival at the slow corner, the region of the
+# registers that it exchanges data with.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
+set cell_delay   {ss 20.0 ff 12.0}
+set divider      u_clock_divider/u_icg
+set stream [open $balance a]
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set totals {}
+    foreach corner {ss ff} {
+        foreach name [dict keys $branches] {
+            dict set totals $name $corner [branch_arrival $block $name $corner]
+        }
+    }
+    set latest {ss -1e30 ff -1e30}
+    dict for {name times} $totals {
+        if {$name eq $divider} continue
+        foreach corner {ss ff} {
+            dict set latest $corner [expr {max([dict get $latest $corner], [dict get $times $corner])}]
+        }
+    }
+
+    # Buffers that each branch lacks, in the mean of both corners, the least
+    # of them taken off
+    set needs {}
+    dict for {name times} $totals {
+        if {$name eq $divider} continue
+        set need 0.0
+        foreach corner {ss ff} {
+            set short [expr {[dict get $latest $corner] - [dict get $times $corner]}]
+            set need [expr {$need + 0.5 * $short / [dict get $cell_delay $corner]}]
+        }
+        dict set needs $name $need
+    }
+    set least [tcl::mathfunc::min {*}[dict values $needs]]
+    set north [dict get $totals clkbuf_region_north]
+    set short [expr {[dict get $north ss] - [dict get $totals $divider ss]}]
+    dict set needs $divider [expr {$short / [dict get $cell_delay ss] + $least}]
+
+    set changed 0
+    dict for {name times} $totals {
+        set count [expr {int(floor([dict get $needs $name] - $least + 0.4))}]
+        set line [format "balance round %d %-26s  ss %6.1f  ff %6.1f  delay buffers %+d" $round $name \
+            [dict get $times ss] [dict get $times ff] $count]
+        puts $line
+        puts $stream $line
+        for {set k 0} {$k < $count} {incr k} {
+            add_delay $block $name $delay_master
+            set changed 1
+        }
+    }
+    if {!$changed} break
+}
+close $stream
 
 # Tree buffers left without a load are removed.
 set pruned 0
@@ -410,7 +531,7 @@ proc report_balance {file label} {
             puts $line
             puts $stream $line
         }
-        foreach region {west east north} {
+        foreach region [dict keys $::roots] {
             set registers [gated_registers [[ord::get_db_block] findNet clk_$region]]
             if {![llength $registers]} continue
             set times {}
@@ -444,24 +565,14 @@ proc report_balance {file label} {
 report_balance $balance "after tree"
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Setup repair
 # ----------------------------------------------------------------------------
-# The scan enable is left free, as at placement, so that hold is also
-# repaired on the shift paths into every SI pin.
-#
-# With both corners in one session, aclk keeps the slow corner's latency up
-# to the divider at the fast corner too, about 150 ps late, and hold repair
-# chased those false misses with over 1,600 buffers. Hold into aclk is left
-# out of this repair, and is judged one corner at a time at sign-off.
+# The scan enable is left free, as at placement. Hold is repaired in the next
+# stage, one corner a session: with both corners loaded, aclk keeps the slow
+# corner's latency up to the divider at the fast corner too, and hold repair
+# chased those false misses with thousands of buffers.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-set_false_path -hold -to [get_clocks aclk]
-#
-# The hold repair is bounded by its iterations, since the top's misses
-# between regions and at the partitions' outputs took over 4,000 buffers
-# without closing, and the buffer limit stops the stage (RSZ-0060).
-repair_timing -hold -hold_margin 15 -max_iterations 1500 -verbose
-unset_path_exceptions -hold -to [get_clocks aclk]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
@@ -472,14 +583,9 @@ global_connect
 # Reports
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-report_corner_slack $timing "after repair"
-report_balance $balance "after repair"
+report_corner_slack $timing "after setup repair"
+report_balance $balance "after setup repair"
 report_clock_tree $clocks
 report_paths $timing
-utl::redirectFileBegin $reports/cts_area.txt
-report_design_area
-report_cell_usage
-utl::redirectFileEnd
 
-save_stage 5_cts
-write_verilog $results/5_cts.v
+save_stage 5_1_tree

@@ -57,7 +57,7 @@ define top_stage
 	@echo "$(1) of $(TOP), log $(TOP_LOGS)/$(1).log"
 	@start=$$(date +%s); \
 	if [ -f $(2).py ]; then command="$(OPENROAD_PY) $(2).py"; else command="$(OPENROAD) $(2).tcl"; fi; \
-	env $(TOP_ENV) $$command > $(TOP_LOGS)/$(1).log 2>&1 || { tail -40 $(TOP_LOGS)/$(1).log; exit 1; }; \
+	env $(TOP_ENV) $(3) $$command > $(TOP_LOGS)/$(1).log 2>&1 || { tail -40 $(TOP_LOGS)/$(1).log; exit 1; }; \
 	! grep "^\[ERROR" $(TOP_LOGS)/$(1).log || exit 1; \
 	test -f $(TOP_BUILD)/$(1).odb || { echo "$(1) of $(TOP) wrote no database"; exit 1; }; \
 	echo "$(1) of $(TOP): $$(( $$(date +%s) - start )) s"
@@ -116,15 +116,32 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sha
 	@$(PYTHON) flow/top/picture.py $(TOP_BUILD)/4_place.def $(PARTITION_LEF) $(TOP_BUILD)/$(TOP)_place.png \
 	    > $(TOP_LOGS)/picture.log 2>&1 || { cat $(TOP_LOGS)/picture.log; exit 1; }
 
-# clock tree, partition balance and repair on the tree
-$(TOP_STAMPS)/cts.sha: FORCE $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS)
+# clock tree, branch balance and setup repair on the tree
+$(TOP_STAMPS)/tree.sha: FORCE $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS)
 	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS) flow/common.tcl \
 	    flow/top/views.tcl flow/top/clock_tree.tcl flow/partition/reports.tcl $($(TOP)_SDC)
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.sha
-	$(call top_stage,5_cts,flow/top/clock_tree)
-	@cat $(TOP_REPORTS)/cts_timing.txt | grep "^after"
-	@grep "^after repair" $(TOP_REPORTS)/cts_balance.txt
+$(TOP_BUILD)/5_1_tree.odb: $(TOP_STAMPS)/tree.sha
+	$(call top_stage,5_1_tree,flow/top/clock_tree)
+	@grep "^after" $(TOP_REPORTS)/cts_timing.txt
+	@grep "^after setup repair" $(TOP_REPORTS)/cts_balance.txt
+
+# hold repair, one corner a session, the fast corner first
+$(TOP_STAMPS)/hold_ff.sha: FORCE $(TOP_BUILD)/5_1_tree.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/5_1_tree.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/hold.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+
+$(TOP_BUILD)/5_2_hold.odb: $(TOP_STAMPS)/hold_ff.sha
+	$(call top_stage,5_2_hold,flow/top/hold,CORNERS=ff HOLD_INPUT=5_1_tree HOLD_OUTPUT=5_2_hold)
+	@cat $(TOP_REPORTS)/hold_timing_ff.txt | grep "hold repair"
+
+$(TOP_STAMPS)/hold_ss.sha: FORCE $(TOP_BUILD)/5_2_hold.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/5_2_hold.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/hold.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/hold_ss.sha
+	$(call top_stage,5_cts,flow/top/hold,CORNERS=ss HOLD_INPUT=5_2_hold HOLD_OUTPUT=5_cts)
+	@cat $(TOP_REPORTS)/hold_timing_ss.txt | grep "hold repair"
 
 # global route and repair on its parasitics
 $(TOP_STAMPS)/global_route.sha: FORCE $(TOP_BUILD)/5_cts.odb $(PARTITION_LIBS)

@@ -1,0 +1,49 @@
+# ============================================================================
+# hold.tcl : top hold repair at one corner
+# ============================================================================
+# Run once a corner, fast first. With one corner loaded, aclk carries that
+# corner's own latency, as at sign-off.
+source flow/common.tcl
+source flow/top/views.tcl
+source flow/partition/reports.tcl
+read_db $results/$::env(HOLD_INPUT).odb
+apply_settings
+set ::clock_tree_built 1
+read_constraints func
+
+set corner [lindex $::env(CORNERS) 0]
+set timing $reports/hold_timing_$corner.txt
+file delete -force $timing
+estimate_parasitics -placement
+report_corner_slack $timing "before hold repair"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The scan enable is left free, so that hold is also repaired on the shift
+# paths into every SI pin. The margin covers the change from placement
+# parasitics to routed ones.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_corner_slack $timing "after hold repair"
+report_paths $timing
+
+save_stage $::env(HOLD_OUTPUT)
+if {$::env(HOLD_OUTPUT) eq "5_cts"} {
+    utl::redirectFileBegin $reports/cts_area.txt
+    report_design_area
+    report_cell_usage
+    utl::redirectFileEnd
+    write_verilog $results/5_cts.v
+}
