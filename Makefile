@@ -200,13 +200,13 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_STAMPS)/gds.sha
 $(1)_VIEWS := $$($(1)_DIR)/views_final
 $$($(1)_STAMPS)/views_final.sha: FORCE $$($(1)_DIR)/6_final.odb
 	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_final.odb flow/common.tcl \
-	    flow/partition/views.tcl $$($(1)_SDC)
+	    flow/views.tcl $$($(1)_SDC)
 
 $$($(1)_VIEWS)/$(1).lef $$(foreach corner,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(corner).lib) &: $$($(1)_STAMPS)/views_final.sha
 	@mkdir -p $$($(1)_VIEWS) $$($(1)_DIR)/logs
 	@for corner in ss ff tt; do \
 	    echo "views of $(1) at $$$$corner, log $$($(1)_DIR)/logs/views_final_$$$$corner.log"; \
-	    env $$($(1)_ENV) CORNERS=$$$$corner VIEWS=$$($(1)_VIEWS) $(OPENROAD) flow/partition/views.tcl \
+	    env $$($(1)_ENV) CORNERS=$$$$corner VIEWS=$$($(1)_VIEWS) $(OPENROAD) flow/views.tcl \
 	        > $$($(1)_DIR)/logs/views_final_$$$$corner.log 2>&1 || { tail -30 $$($(1)_DIR)/logs/views_final_$$$$corner.log; exit 1; }; \
 	    ! grep "^\[ERROR" $$($(1)_DIR)/logs/views_final_$$$$corner.log || exit 1; \
 	    test -s $$($(1)_VIEWS)/$(1)_$$$$corner.lib || { echo "views: no model at $$$$corner"; exit 1; }; \
@@ -314,3 +314,8 @@ ci:
 
 compare:
 	$(PYTHON) scripts/compare_model.py
+
+# ============================================================================
+# Flat timing and netlist latency
+# ============================================================================
+include flow/checks.mk

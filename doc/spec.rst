@@ -397,3 +397,21 @@ rail is shared out as 0.75% inside a partition and 2.25% at the top. The top IR 
 partition's M6 supply pins with that partition's signed-off power, SRAMs included. The top is fed at
 the chip's bump array, each bump modeled as points on the M9 straps under its pad, at a bump pitch
 of 50 um for each rail.
+
+9. RTL Freeze
+=============
+
+The RTL is frozen. A later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and is entered in the review table with that reason. At the freeze the testbench covers
+100% of the partition's lines and branches (run R06) and 99.6% of the lines and 99.1% of the
+branches of the whole block, and the layout measures as follows.
+
+==================================  ==========================  ==================================
+Item                                Measured                    Run
+==================================  ==========================  ==================================
+Die                                 288.96 x 375.36 um          R02
+Partition outline                   250.56 x 77.76 um           R01
+Partition utilization, placed       50.3%                       R01
+Partition utilization, routed       54%                         R04
+Top rows, west, east, north         8.5%, 9.1%, 13.8% placed    R02
+==================================  ==========================  ==================================

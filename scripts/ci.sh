@@ -50,9 +50,9 @@ step compare_fail python3 scripts/compare_model.py --self-test
 step xprop        python3 scripts/xprop_reset.py
 step xprop_fail   python3 scripts/xprop_reset.py --self-test
 step bench_partition signoff_step "$LOGS/bench_partition" signoff/ref_partition.toml \
-    --only lock,design,bench,mutants --out build/signoff/ref_partition.ci
+    --only lock,design,bench,coverage,mutants --out build/signoff/ref_partition.ci
 step bench_top    signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
-    --only lock,design,bench,mutants --out build/signoff/ref_builder.ci
+    --only lock,design,bench,coverage,mutants --out build/signoff/ref_builder.ci
 
 # ----------------------------------------------------------------------------
 # Flow and own checks

@@ -47,10 +47,16 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-# Hold into aclk is left out and the repair is bounded, as after the tree.
+# With both corners in one session, aclk keeps the slow corner's latency up
+# to the divider at the fast corner too, and the repair chased false misses
+# between aclk and clk. Those are left out here, since the clock tree stage
+# repairs hold one corner a session and the routed database gets an ECO.
 set_false_path -hold -to [get_clocks aclk]
-repair_timing -hold -hold_margin 10 -max_iterations 1000 -verbose
+set_false_path -hold -from [get_clocks aclk]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_iterations 1000 -verbose
 unset_path_exceptions -hold -to [get_clocks aclk]
+unset_path_exceptions -hold -from [get_clocks aclk]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

@@ -23,6 +23,14 @@ report_corner_slack $timing "before hold repair"
 # The scan enable is left free, so that hold is also repaired on the shift
 # paths into every SI pin. The margin covers the change from placement
 # parasitics to routed ones.
+#
+# The input budgets count from the mean arrival, and the derates on the
+# clock paths that the port and its register do not share leave each of the
+# 1,053 frame-store inputs about 40 ps short at the fast corner. With BUFx2
+# alone that took 7,500 buffers, and global routing then overflowed in the
+# west column. The kit's hold cells, which the platform bars with every
+# *xp* cell, are freed for this repair.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 100 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose

@@ -187,12 +187,35 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	@$(PYTHON) flow/top/layout_picture.py $@ $(TOP_BUILD)/$(TOP)_route.png \
 	    > $(TOP_LOGS)/route_picture.log 2>&1 || { cat $(TOP_LOGS)/route_picture.log; exit 1; }
 
+# Hand-off views of the block, one corner a session: abstract, timing
+# models, constraints and pin order, beside the GDS, netlist and SPEF
+TOP_VIEWS       := $(TOP_BUILD)/views_final
+
+$(TOP_STAMPS)/views_final.sha: FORCE $(TOP_BUILD)/6_final.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_final.odb $(PARTITION_LIBS) flow/common.tcl \
+	    flow/views.tcl flow/top/views.tcl $($(TOP)_SDC)
+
+$(TOP_VIEWS)/$(TOP).lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/$(TOP)_$(corner).lib) &: $(TOP_STAMPS)/views_final.sha
+	@mkdir -p $(TOP_VIEWS)
+	@for corner in ss ff tt; do \
+	    log=$(TOP_LOGS)/views_final_$$corner.log; \
+	    echo "views of $(TOP) at $$corner, log $$log"; \
+	    env $(TOP_ENV) CORNERS=$$corner VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
+	        || { tail -30 $$log; exit 1; }; \
+	    ! grep "^\[ERROR" $$log || exit 1; \
+	    test -s $(TOP_VIEWS)/$(TOP)_$$corner.lib || { echo "views: no model at $$corner"; exit 1; }; \
+	    cat $(TOP_REPORTS)/views_final_$$corner.txt; \
+	done
+	@test -s $(TOP_VIEWS)/$(TOP).lef -a -s $(TOP_VIEWS)/$(TOP).pins -a -s $(TOP_VIEWS)/$(TOP).sdc \
+	    || { echo "views: abstract, pin order or constraints missing"; exit 1; }
+
 $(TOP)-cts: $(TOP_BUILD)/5_cts.odb
 $(TOP)-global-route: $(TOP_BUILD)/6_1_global_route.odb
 $(TOP)-route: $(TOP_BUILD)/6_final.odb
 $(TOP)-gds: $(TOP_BUILD)/6_final.gds
+$(TOP)-views: $(TOP_VIEWS)/$(TOP).lef
 
-.PHONY: $(TOP)-cts $(TOP)-global-route $(TOP)-route $(TOP)-gds
+.PHONY: $(TOP)-cts $(TOP)-global-route $(TOP)-route $(TOP)-gds $(TOP)-views
 
 # ----------------------------------------------------------------------------
 # Floorplan checks of both levels

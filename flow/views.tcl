@@ -1,9 +1,12 @@
 # ============================================================================
-# views.tcl : abstract and timing model of the routed partition
+# views.tcl : abstract, timing models and pin order of a routed level
 # ============================================================================
 # One corner is loaded in each session. With several loaded, every model
 # gets the slow corner's clock-to-output, which hides hold misses at the top.
 source flow/common.tcl
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    source flow/top/views.tcl
+}
 
 if {[llength $::env(CORNERS)] != 1} {
     error "the views are written one corner a session, not for $::env(CORNERS)"
@@ -36,6 +39,43 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    write_sdc -no_timestamp $views/$level.sdc
+
+    # Pin order: edge, layer and position of each port, edge by edge
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set rows {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[$box xMin] <= [$die xMin]} {
+                    set edge west
+                    set position $y
+                } elseif {[$box xMax] >= [$die xMax]} {
+                    set edge east
+                    set position $y
+                } elseif {[$box yMin] <= [$die yMin]} {
+                    set edge south
+                    set position $x
+                } else {
+                    set edge north
+                    set position $x
+                }
+                lappend rows [list $edge $position [$bterm getName] [[$box getTechLayer] getName]]
+            }
+        }
+    }
+    set stream [open $views/$level.pins w]
+    puts $stream [format "%-6s %-28s %-5s %s" edge port layer position_um]
+    foreach row [lsort -index 0 [lsort -index 1 -integer $rows]] {
+        lassign $row edge position name layer
+        puts $stream [format "%-6s %-28s %-5s %.3f" $edge $name $layer [expr {$position / $micron}]]
+    }
+    close $stream
 }
 
 set summary $reports/views_final_$corner.txt

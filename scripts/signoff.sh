@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh : both levels to GDS, sign-off and own checks
+# ============================================================================
+# Each step runs even when an earlier one failed, so that one run shows every
+# miss. A step that needs a missing result fails. The last lines give each
+# step's time, the verdicts and the total time.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/signoff_run
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+begin=$(date +%s)
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($(( $(date +%s) - start )) s), log $LOGS/$name.log"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# Only SIGNOFF PASS passes. The verdict line is kept for the summary.
+signoff_level() {
+    local level=$1
+    signoff run "signoff/$level.toml" -j "$THREADS" --out "build/signoff/$level" > "$LOGS/$level.verdict" 2>&1
+    local status=$?
+    cat "$LOGS/$level.verdict"
+    [ $status -eq 0 ] && tail -n 1 "$LOGS/$level.verdict" | grep -q "^SIGNOFF PASS"
+}
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+step partition_layout make ref_partition-gds ref_partition-views THREADS="$THREADS"
+step top_layout       make ref_builder-gds ref_builder-views THREADS="$THREADS"
+
+# ----------------------------------------------------------------------------
+# Sign-off, the partition first
+# ----------------------------------------------------------------------------
+step signoff_partition signoff_level ref_partition
+step signoff_top       signoff_level ref_builder
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+step flat_timing      make flat-timing
+step latency          make latency-netlist THREADS="$THREADS"
+step floorplan        make check-floorplan-partition check-floorplan-top THREADS="$THREADS"
+step scan_partition   python3 scripts/scan_shift.py --netlist build/ref_partition/6_final.v
+step scan_top         python3 scripts/scan_shift.py --netlist build/ref_builder/6_final.v --expect-chains 4
+step slvt_partition   python3 scripts/slvt_share.py build/ref_partition/6_final.v --top ref_partition
+step slvt_top         python3 scripts/slvt_share.py build/ref_builder/6_final.v --top ref_builder
+step xprop            python3 scripts/xprop_reset.py
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+for level in ref_partition ref_builder; do
+    verdict=$(tail -n 1 "$LOGS/$level.verdict" 2>/dev/null)
+    echo "$level: ${verdict:-no verdict}"
+done
+if [ $failed -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed, $(( ($(date +%s) - begin) / 60 )) min"
+[ $failed -eq 0 ]
