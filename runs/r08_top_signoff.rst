@@ -1,0 +1,73 @@
+.. ============================================================================
+.. r08_top_signoff.rst : first sign-off run of the routed top level
+.. ============================================================================
+
+==============================
+R08 Top Level Sign-off
+==============================
+
+The top of R07 was routed in the trial folder with the scripts of commit ad69ea3 (global route with
+the kit's hold cells and without hold repair between ``aclk`` and ``clk`` in the two-corner
+session, 20 extra congestion iterations, 0 overflow; detailed route in 42 minutes on 8 threads,
+0 violations; fill, SPEF and GDS), copied to ``build/ref_builder`` and judged by
+
+.. code-block:: sh
+
+    signoff run signoff/ref_builder.toml -j 6 --only lock,design,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals
+    signoff run signoff/ref_builder.toml -j 4 --only drc,lvs
+
+The bench, coverage and mutant checks were left out, since CI runs them on the same RTL, and the
+goals check then had no bench figure to read. The partition inside is that of R06.
+
+.. image:: ref_builder_route.png
+
+Results
+=======
+
+===========  =======  ==========================================================================
+Check        Result   Figures and misses
+===========  =======  ==========================================================================
+lock         pass
+design       pass
+size         pass     12,381 cells synthesized
+equiv        pass
+rtl          pass     compared with scan_en = 0
+structure    fail     28 [[allow]] entries for unread inputs match nothing: hold cells now hang
+                      on those AXI inputs
+crossings    pass
+placement    pass     16,324 placed cells of the top's own
+macros       pass
+grid         pass
+routing      pass
+antenna      n/a      the kit has no antenna rules
+power        pass     106.7 mW at TT, of which 99.4 mW macros and partitions (estimate)
+ir           pass     0.92% (6.4 mV) against 2.25% (estimate)
+corners      pass
+parasitics   pass
+slack        fail     setup +32.5 ps (func SS), +5.47 ns (shift SS); hold -26.0 / -12.5 / -10.6 ps
+                      in func at SS / TT / FF and -116 / -97 / -81 ps in shift; output hold
+                      -11 to -19 ps on 25 to 135 of 494 ports
+clocks       fail     port skew 98.5 / 68.0 / 50.4 ps at SS / TT / FF against 50 ps; clock
+                      latency 533 ps, skew 199 ps, slew 43 ps
+electrical   fail     slew over 0.32 ns on 65 pins at SS; 69 ports without a buffer
+sdc          pass
+constrained  pass
+exceptions   pass
+levels       fail     the partition's R06 run fails
+goals        error    no bench figures in a run without the bench
+lvs          pass     7 of 7
+===========  =======  ==========================================================================
+
+Diagnosis
+=========
+
+- Port skew and output hold: signoff's extraction puts the east column's registers about 100 ps
+  ahead of the mean at SS (344 ps against 442 ps), where the flow's estimate had them 24 ps ahead.
+  The channel's 260 um wire routes on M4 and M6, faster than the M5 resistance that the clock
+  estimate takes. The branches are to be balanced again at global route, on routed parasitics.
+- Shift-mode hold on the AXI inputs: in ``shift`` the inputs count from ``clk``'s mean and their
+  registers sit behind the divider's gate. The two hold sessions after the tree repaired ``func``
+  only through the scan enable left free, not the shift mode's port budgets.
+- Ports without a buffer and slew: the top had no port buffers and no repair after routing. The
+  clock-tree stage now buffers every port (1,135 inputs and 494 outputs in a trial, setup +63.4 ps
+  after repair); the routed top with that change was not finished in this run.
