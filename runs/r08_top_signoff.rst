@@ -68,6 +68,8 @@ Diagnosis
 - Shift-mode hold on the AXI inputs: in ``shift`` the inputs count from ``clk``'s mean and their
   registers sit behind the divider's gate. The two hold sessions after the tree repaired ``func``
   only through the scan enable left free, not the shift mode's port budgets.
-- Ports without a buffer and slew: the top had no port buffers and no repair after routing. The
-  clock-tree stage now buffers every port (1,135 inputs and 494 outputs in a trial, setup +63.4 ps
-  after repair); the routed top with that change was not finished in this run.
+- Ports without a buffer and slew: the top had no port buffers and no repair after routing. A trial
+  that buffered every port at the clock-tree stage (1,135 input and 494 output buffers, setup
+  +63.4 ps after repair at placement) read -1,817 ps at SS after global route, whose congestion
+  iterations detoured the crowded west column. It was taken out again. The ports need buffers
+  placed at their pins ahead of global placement instead.

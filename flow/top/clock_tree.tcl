@@ -17,13 +17,6 @@ set balance $reports/cts_balance.txt
 file delete -force $timing $clocks $balance
 
 # ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-# Each switching port meets a buffer first. Without one, 69 of the AXI4-Lite
-# and scan ports sat straight on logic.
-buffer_ports -inputs -outputs -buffer_cell [lindex $::env(BUFFER_CELL) 0]
-
-# ----------------------------------------------------------------------------
 # Macros and partitions off the clock net
 # ----------------------------------------------------------------------------
 # The tree builder puts macros and hardened blocks on a tree of their own and
