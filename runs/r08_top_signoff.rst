@@ -73,3 +73,32 @@ Diagnosis
   +63.4 ps after repair at placement) read -1,817 ps at SS after global route, whose congestion
   iterations detoured the crowded west column. It was taken out again. The ports need buffers
   placed at their pins ahead of global placement instead.
+
+Flat timing
+===========
+
+``make flat-timing`` (commit f28e0eb, 27 minutes with two sessions of one thread side by side)
+timed the routed top of this run and the partition of R06 flat in OpenSTA, one corner a session,
+each copy with its SPEF. Slack is in ps. The hold figures of all paths include the ports, whose
+budgets here count from a mean that includes the partitions' registers.
+
+======  ======  =========  ========  ===================  =========  ========
+Mode    Corner  Setup WNS  Hold WNS  Hold failing         Reg setup  Reg hold
+======  ======  =========  ========  ===================  =========  ========
+func    SS      +24.5      -119.4    423                  +32.5      +8.1
+func    FF      +240.9     -66.0     1,167                +401.3     -26.5
+shift   SS      +5,279     -119.1    438                  +9,033     +8.1
+shift   FF      +5,482     -66.0     1,220                +9,401     -26.5
+======  ======  =========  ========  ===================  =========  ========
+
+Between registers, 736 hold misses at FF run from the top's input registers
+(``u_input/beat_data``) into the partitions' input registers, and one in each copy from the
+crossbar into a bank (the partition's own -0.39 ps miss, read 4 to 6 ps worse flat). Flat
+insertion delay (late arrival) puts the partitions' flops at 362 to 378 ps at FF and 604 to 642 ps
+at SS, against 298 and 474 ps at the top's flops. The partition's timing view gives 133 ps (FF)
+and 227 ps (SS) of insertion, which the top's balance used. The view is written with an ideal
+driver on ``clk``, while in the block the top's buffer drives the partition's long wire from its
+clock pin at the south-west corner to the root of its tree. The top's sign-off reads the partition
+through the view and sees 4 hold misses at FF; flat timing sees 740. The fix is a buffer at the
+partition's clock pin, so that its insertion no longer depends on the driver, and a balance that
+checks itself against flat timing.
