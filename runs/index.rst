@@ -19,7 +19,7 @@ R04    ref_partition  route         +123.3    0         +4.6       0         0  
 R05    ref_partition  sign-off      +123.3    0         +4.7       0         0      10,365      6b435f2  r05_partition_signoff.rst
 R06    ref_partition  sign-off      +121.2    0         -0.4       0         0      10,385      5a84ec6  r06_partition_signoff.rst
 R07    ref_builder    clock tree    +26.0     0         +9.6       0         n/a    n/a         ad69ea3  r07_top_clock_tree.rst
-R08    ref_builder    sign-off      +32.5     0         -116.2     0         n/a    82,386      ad69ea3  r08_top_signoff.rst
+R08    ref_builder    sign-off      +32.5     0         -116.2     0         0      82,386      ad69ea3  r08_top_signoff.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.

@@ -56,6 +56,7 @@ exceptions   pass
 levels       fail     the partition's R06 run fails
 goals        error    no bench figures in a run without the bench
 lvs          pass     7 of 7
+drc          pass     3 of 3 items, 55 minutes
 ===========  =======  ==========================================================================
 
 Diagnosis

@@ -10,24 +10,7 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 LOGS=build/ci
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    local start=$(date +%s)
-    if "$@" > "$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($(( $(date +%s) - start )) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($(( $(date +%s) - start )) s), log $LOGS/$name.log"
-        tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
-    fi
-}
+source scripts/steps.sh
 
 # A signoff run passes here when its verdict is PARTIAL or better.
 signoff_step() {

@@ -11,25 +11,8 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 LOGS=build/signoff_run
 mkdir -p "$LOGS"
-passed=0
-failed=0
-failures=()
+source scripts/steps.sh
 begin=$(date +%s)
-
-step() {
-    local name=$1
-    shift
-    local start=$(date +%s)
-    if "$@" > "$LOGS/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($(( $(date +%s) - start )) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($(( $(date +%s) - start )) s), log $LOGS/$name.log"
-        tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
-    fi
-}
 
 # Only SIGNOFF PASS passes. The verdict line is kept for the summary.
 signoff_level() {

@@ -126,22 +126,20 @@ $(TOP_BUILD)/5_1_tree.odb: $(TOP_STAMPS)/tree.sha
 	@grep "^after" $(TOP_REPORTS)/cts_timing.txt
 	@grep "^after setup repair" $(TOP_REPORTS)/cts_balance.txt
 
-# hold repair, one corner a session, the fast corner first
-$(TOP_STAMPS)/hold_ff.sha: FORCE $(TOP_BUILD)/5_1_tree.odb $(PARTITION_LIBS)
-	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/5_1_tree.odb $(PARTITION_LIBS) flow/common.tcl \
-	    flow/top/views.tcl flow/top/hold.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+# hold repair, one corner a session, the fast corner first:
+# hold_stage CORNER INPUT OUTPUT
+define hold_stage
+$$(TOP_STAMPS)/hold_$(1).sha: FORCE $$(TOP_BUILD)/$(2).odb $$(PARTITION_LIBS)
+	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS)" $$(TOP_BUILD)/$(2).odb $$(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/hold.tcl flow/partition/reports.tcl $$($$(TOP)_SDC)
 
-$(TOP_BUILD)/5_2_hold.odb: $(TOP_STAMPS)/hold_ff.sha
-	$(call top_stage,5_2_hold,flow/top/hold,CORNERS=ff HOLD_INPUT=5_1_tree HOLD_OUTPUT=5_2_hold)
-	@cat $(TOP_REPORTS)/hold_timing_ff.txt | grep "hold repair"
+$$(TOP_BUILD)/$(3).odb: $$(TOP_STAMPS)/hold_$(1).sha
+	$$(call top_stage,$(3),flow/top/hold,CORNERS=$(1) HOLD_INPUT=$(2) HOLD_OUTPUT=$(3))
+	@grep "hold repair" $$(TOP_REPORTS)/hold_timing_$(1).txt
+endef
 
-$(TOP_STAMPS)/hold_ss.sha: FORCE $(TOP_BUILD)/5_2_hold.odb $(PARTITION_LIBS)
-	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/5_2_hold.odb $(PARTITION_LIBS) flow/common.tcl \
-	    flow/top/views.tcl flow/top/hold.tcl flow/partition/reports.tcl $($(TOP)_SDC)
-
-$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/hold_ss.sha
-	$(call top_stage,5_cts,flow/top/hold,CORNERS=ss HOLD_INPUT=5_2_hold HOLD_OUTPUT=5_cts)
-	@cat $(TOP_REPORTS)/hold_timing_ss.txt | grep "hold repair"
+$(eval $(call hold_stage,ff,5_1_tree,5_2_hold))
+$(eval $(call hold_stage,ss,5_2_hold,5_cts))
 
 # global route and repair on its parasitics
 $(TOP_STAMPS)/global_route.sha: FORCE $(TOP_BUILD)/5_cts.odb $(PARTITION_LIBS)
