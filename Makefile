@@ -173,9 +173,18 @@ $$($(1)_DIR)/6_2_detail_route.odb: $$($(1)_STAMPS)/detail_route.sha
 	$$(call run_stage,$(1),6_2_detail_route,flow/partition/detail_route)
 	@grep "Total wire length =\|Total number of vias\|Number of violations" $$($(1)_DIR)/logs/6_2_detail_route.log | tail -3
 
-# fill, final database, netlist and routed timing
-$$($(1)_STAMPS)/final.sha: FORCE $$($(1)_DIR)/6_2_detail_route.odb
+# hold buffers on the routed database
+$$($(1)_STAMPS)/eco.sha: FORCE $$($(1)_DIR)/6_2_detail_route.odb
 	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_2_detail_route.odb flow/common.tcl \
+	    flow/partition/eco.tcl $$($(1)_SDC)
+
+$$($(1)_DIR)/6_3_eco.odb: $$($(1)_STAMPS)/eco.sha
+	$$(call run_stage,$(1),6_3_eco,flow/partition/eco)
+	@cat $$($(1)_DIR)/reports/eco_timing.txt
+
+# fill, final database, netlist and routed timing
+$$($(1)_STAMPS)/final.sha: FORCE $$($(1)_DIR)/6_3_eco.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_3_eco.odb flow/common.tcl \
 	    flow/partition/final.tcl flow/partition/reports.tcl $$($(1)_SDC)
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final.sha
@@ -217,6 +226,7 @@ $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
 $(1)-place: $$($(1)_DIR)/4_place.odb
 $(1)-cts: $$($(1)_DIR)/5_cts.odb
+$(1)-eco: $$($(1)_DIR)/6_3_eco.odb
 $(1)-route: $$($(1)_DIR)/6_final.odb
 $(1)-gds: $$($(1)_DIR)/6_final.gds
 $(1)-views: $$($(1)_VIEWS)/$(1).lef
@@ -228,7 +238,7 @@ $(1)-congestion: $$($(1)_DIR)/4_place.odb
 	    || (tail -30 $$($(1)_DIR)/logs/congestion.log; exit 1)
 	@sed -n '/Final congestion report/,/^Total/p' $$($(1)_DIR)/logs/congestion.log | tee $$($(1)_DIR)/reports/congestion.txt
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-congestion $(1)-cts $(1)-route $(1)-gds $(1)-views
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-congestion $(1)-cts $(1)-eco $(1)-route $(1)-gds $(1)-views
 endef
 
 # Runs one stage script, Tcl or Python, with its log under build/LEVEL/logs.

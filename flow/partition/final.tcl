@@ -3,7 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 source flow/partition/reports.tcl
-read_db $results/6_2_detail_route.odb
+read_db $results/6_3_eco.odb
 apply_settings
 
 set timing $reports/final_timing.txt

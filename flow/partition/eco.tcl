@@ -1,0 +1,287 @@
+# ============================================================================
+# eco.tcl : hold buffers on the routed partition
+# ============================================================================
+source flow/common.tcl
+read_db $results/6_2_detail_route.odb
+apply_settings
+set ::clock_tree_built 1
+
+set block  [ord::get_db_block]
+set timing $reports/eco_timing.txt
+file delete -force $timing
+
+# Flat timing at the top reads hold inside the partition 4 to 6 ps worse than
+# the partition alone, so every endpoint is repaired to 8 ps beyond the SDC.
+set hold_margin 8
+
+# ----------------------------------------------------------------------------
+# Extracted timing of both modes
+# ----------------------------------------------------------------------------
+# Extraction rewrites the routed wires and drops the router's patches. Each
+# signal net's wire is therefore set aside and a copy of it is extracted.
+# The kept wires go back before the next route and before the save.
+proc keep_wires {block} {
+    set kept {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        $wire detach
+        [odb::dbWire_create $net] append $wire
+        dict set kept [$net getName] $wire
+    }
+    return $kept
+}
+
+proc restore_wires {block kept} {
+    dict for {name wire} $kept {
+        $wire attach [$block findNet $name]
+    }
+    $block destroyParasitics [$block getNets]
+}
+
+proc extract_corners {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc hold_endpoints {margin args} {
+    set pins {}
+    foreach end [sta::find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                     -endpoint_path_count 1 {*}$args] {
+        lappend pins [get_full_name [[$end path] pin]]
+    }
+    return [lsort -unique $pins]
+}
+
+# One line a mode and corner. Returns the endpoints under the hold margin in
+# either mode, and leaves the functional constraints loaded.
+proc report_modes {file label} {
+    set stream [open $file a]
+    set misses {}
+    foreach mode {func shift} {
+        read_constraints $mode
+        foreach corner $::env(CORNERS) {
+            set setup [sta::worst_slack -max -corner $corner]
+            set hold  [sta::worst_slack -min -corner $corner]
+            set pins  [hold_endpoints $::hold_margin -corner $corner]
+            dict set ::setup_wns $label $mode $corner $setup
+            set line [format "%-10s %-5s %-3s setup WNS %7.1f  hold WNS %6.1f  under %d ps %4d" \
+                $label $mode $corner $setup $hold $::hold_margin [llength $pins]]
+            puts $line
+            puts $stream $line
+            foreach pin $pins {
+                dict set misses $pin $mode
+            }
+        }
+    }
+    read_constraints func
+    close $stream
+    return [dict keys $misses]
+}
+
+define_process_corner -ext_model_index 0 X
+set kept [keep_wires $block]
+extract_corners $results/6_2_detail_route.spef
+set label  "before"
+set misses [report_modes $timing $label]
+puts "eco: [llength $misses] endpoints under the hold margin: $misses"
+
+foreach inst [$block getInsts] {
+    dict set original [$inst getName] 1
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+# The ECO route reads the tree's double-spacing rules against the wires that
+# the first route laid at pins, and stalled at 418 spacing markers on M1 and
+# M2, each on a tree net, until DRT-1231. The rules are taken off for the
+# route and put back after it, so the tree keeps the wires it was routed with.
+#
+# An ECO route can also stop with DRT-1231 (a pin without access point) on a
+# net that was not touched. That net's wires are taken up too and the route
+# is run again. The router writes to a log of its own, so that an error that
+# is recovered from does not fail the stage.
+proc route_eco {block round} {
+    set rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set rules [$net getName] $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    set attempt 0
+    while 1 {
+        incr attempt
+        set route_log $::results/logs/6_3_eco_route_${round}_$attempt.log
+        utl::redirectFileBegin $route_log
+        set failed [catch {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1} message]
+        utl::redirectFileEnd
+        if {!$failed} break
+        if {![string match "*1231*" $message] || $attempt == 3} {
+            error "eco: detailed route failed ($message), log $route_log"
+        }
+        set stream [open $route_log]
+        set lines [lsearch -all -inline [split [read $stream] \n] "*DRT-1231*"]
+        close $stream
+        set nets {}
+        foreach line $lines {
+            foreach word [regexp -all -inline {[^\s,'"()]+} $line] {
+                set word [string trimright $word .:]
+                set net [$block findNet $word]
+                if {$net eq "NULL" && [string first / $word] > 0} {
+                    set iterm [$block findITerm $word]
+                    if {$iterm ne "NULL"} {
+                        set net [$iterm getNet]
+                    }
+                }
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        if {![dict size $nets]} {
+            error "eco: DRT-1231 names no net, log $route_log"
+        }
+        puts "eco: DRT-1231 on [dict keys $nets], their wires are taken up"
+        destroy_wires [dict values $nets]
+    }
+
+    dict for {name rule} $rules {
+        [$block findNet $name] setNonDefaultRule $rule
+    }
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco: round $round routed in $attempt attempts, $violations violations, log $route_log"
+    return $violations
+}
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# Each round repairs on extracted parasitics, routes and extracts again. The
+# resizer's estimate of the nets that it changes can be off the extraction
+# (12.0 against 4.7 ps at one macro address pin), so a miss that is left
+# after the route gets another round.
+set round      0
+set index      0
+set violations "no route"
+while {[llength $misses] && $round < 3} {
+    incr round
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Hold buffers
+    # The scan enable is left free, so that one repair covers the functional
+    # and the shift paths. Endpoints that repair_timing leaves (RSZ-0064) get
+    # a buffer in front of the load pin. BUFx2 in regular Vt is the slowest
+    # buffer that the platform leaves free.
+    #
+    # In a second round, repair_timing read the two misses that extraction
+    # had left (4.7 ps) and then passed them at 8.0 ps without a change. From
+    # the second round on, every endpoint that extraction leaves under the
+    # margin gets the buffer instead.
+    global_route -start_incremental
+    if {$round == 1} {
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin $hold_margin -verbose
+        set leftovers [hold_endpoints $hold_margin]
+    } else {
+        set leftovers $misses
+    }
+    foreach pin $leftovers {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        incr index
+    }
+    puts "eco: round $round buffers [llength $leftovers] endpoints by insert_buffer"
+
+    # Placement of the new cells
+    # Unchanged cells are locked, so that the legalizer moves only new and
+    # resized ones.
+    set changed {}
+    set locked  {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    foreach inst $changed {
+        puts [format "eco: round %d %-44s %-20s at %s" $round [$inst getName] \
+            [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Wires of the changed nets
+    restore_wires $block $kept
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    destroy_wires [dict values $touched]
+    puts "eco: round $round takes up the wires of [dict size $touched] nets"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    set violations [route_eco $block $round]
+
+    # Timing on the new route
+    set kept   [keep_wires $block]
+    extract_corners $results/6_3_eco.spef
+    set label  "round $round"
+    set misses [report_modes $timing $label]
+}
+
+restore_wires $block $kept
+save_stage 6_3_eco
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+set buffers 0
+foreach inst [$block getInsts] {
+    if {![dict exists $original [$inst getName]]} {
+        incr buffers
+    }
+}
+
+set stream [open $timing a]
+foreach mode {func shift} {
+    set change [expr {[dict get $setup_wns $label $mode ss] - [dict get $setup_wns before $mode ss]}]
+    puts $stream [format "setup WNS change at ss, %-5s  %+.1f ps" $mode $change]
+}
+puts $stream "repair rounds                  $round"
+puts $stream "hold buffers added             $buffers"
+puts $stream "endpoints under the margin     [llength $misses] $misses"
+puts $stream "router violations              $violations"
+close $stream
+puts "eco: $round rounds, $buffers hold buffers, [llength $misses] endpoints under the hold margin,\
+    $violations router violations"
