@@ -208,7 +208,7 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_STAMPS)/gds.sha
 # abstract and timing models of the routed level, one session a corner
 $(1)_VIEWS := $$($(1)_DIR)/views_final
 $$($(1)_STAMPS)/views_final.sha: FORCE $$($(1)_DIR)/6_final.odb
-	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_final.odb flow/common.tcl \
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef flow/common.tcl \
 	    flow/views.tcl $$($(1)_SDC)
 
 $$($(1)_VIEWS)/$(1).lef $$(foreach corner,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(corner).lib) &: $$($(1)_STAMPS)/views_final.sha

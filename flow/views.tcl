@@ -30,8 +30,12 @@ read_constraints func
 rename set_driving_cell ""
 rename set_driving_cell_skipped set_driving_cell
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The routed level's own extraction, written by the final stage. Extraction
+# in this session alone stores the parasitics in the database without
+# annotating the timer, and the models then carried pin loads only: the
+# partition's clock insertion came out 105 to 162 ps at FF against 123 to
+# 232 ps with the SPEF, and its input hold constraints up to 77 ps short.
+read_spef $results/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Views
