@@ -3,9 +3,11 @@
 # ============================================================================
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/clock_wires.tcl
 source flow/partition/reports.tcl
 read_db $results/4_place.odb
 apply_settings
+top_clock_wires
 read_constraints func
 
 set block   [ord::get_db_block]
@@ -329,7 +331,7 @@ dict for {name pins} $regfiles {
 # the SDC reads from the tree once it is built.
 set ::clock_tree_built 1
 read_constraints func
-estimate_parasitics -placement
+estimate_with_channel -placement
 
 # ----------------------------------------------------------------------------
 # Arrivals
@@ -444,7 +446,7 @@ set cell_delay   {ss 20.0 ff 12.0}
 set divider      u_clock_divider/u_icg
 set stream [open $balance a]
 for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
+    estimate_with_channel -placement
     sta::worst_slack -max
     set totals {}
     foreach corner {ss ff} {
@@ -514,7 +516,7 @@ puts "clock tree: $pruned clock buffers without a load removed"
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
+estimate_with_channel -placement
 report_corner_slack $timing "after tree"
 report_clock_tree $clocks
 
@@ -582,7 +584,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
+estimate_with_channel -placement
 report_corner_slack $timing "after setup repair"
 report_balance $balance "after setup repair"
 report_clock_tree $clocks

@@ -8,6 +8,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(1, os.path.join(HERE, "..", "partition"))
 
+import odb
 import regions
 from odb_tools import load, report, start, tcl
 
@@ -15,6 +16,48 @@ design = start()
 tcl(design, "source flow/top/views.tcl")
 block = load(design, "4_2_scan")
 tcl(design, "read_constraints func")
+
+# ----------------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------------
+# Global placement buffered every other port. The scan ports get theirs now
+# that the chains stand: a buffer at the pin between scan_in and the first
+# SI pin, and one between the last flop and scan_out. The legalization below
+# moves each to the nearest free site.
+buffer_name, buffer_input, buffer_output = os.environ["BUFFER_CELL"].split()
+buffer_master = block.getDataBase().findMaster(buffer_name)
+scan_buffers = 0
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if not (name.startswith("scan_in[") or name.startswith("scan_out[")):
+        continue
+    net = bterm.getNet()
+    if net is None:
+        raise SystemExit(f"detail_place: scan port {name} is not connected")
+    tag = name.replace("[", "_").replace("]", "")
+    inst = odb.dbInst_create(block, buffer_master, f"scan_port_buffer_{tag}")
+    new_net = odb.dbNet_create(block, f"scan_port_{tag}")
+    if name.startswith("scan_in["):
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if not loads:
+            raise SystemExit(f"detail_place: scan port {name} reaches no flop")
+        inst.findITerm(buffer_input).connect(net)
+        inst.findITerm(buffer_output).connect(new_net)
+        for iterm in loads:
+            iterm.disconnect()
+            iterm.connect(new_net)
+    else:
+        bterm.disconnect()
+        bterm.connect(new_net)
+        inst.findITerm(buffer_input).connect(net)
+        inst.findITerm(buffer_output).connect(new_net)
+    found, x, y = bterm.getFirstPinLocation()
+    if not found:
+        raise SystemExit(f"detail_place: scan port {name} has no pin")
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+    scan_buffers += 1
+print(f"detail_place: {scan_buffers} scan port buffers")
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -3,9 +3,11 @@
 # ============================================================================
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/clock_wires.tcl
 source flow/partition/reports.tcl
 read_db $results/5_cts.odb
 apply_settings
+top_clock_wires
 set ::clock_tree_built 1
 read_constraints func
 
@@ -33,19 +35,22 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt \
     -verbose
 
-estimate_parasitics -global_routing
+estimate_with_channel -global_routing
 report_corner_slack $timing "global route"
 
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# Sign-off's extraction of the routed top of run R08 put 65 pins over the
+# 0.32 ns slew limit at SS, the worst at 0.418 ns (31% over), where the
+# global-route estimate had them within it. The repair keeps a margin of 30%.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
-estimate_parasitics -global_routing
+estimate_with_channel -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # With both corners in one session, aclk keeps the slow corner's latency up
 # to the divider at the fast corner too, and the repair chased false misses
@@ -84,7 +89,7 @@ if {$rules} {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
+estimate_with_channel -global_routing
 report_corner_slack $timing "after route repair"
 report_clock_tree $reports/route_clock.txt
 report_paths $timing

@@ -1,20 +1,23 @@
 # ============================================================================
-# hold.tcl : top hold repair at one corner
+# hold.tcl : top hold repair at one corner in one mode
 # ============================================================================
-# Run once a corner, fast first. With one corner loaded, aclk carries that
-# corner's own latency, as at sign-off.
+# Run once a corner and mode, fast first, func before shift. With one corner
+# loaded, aclk carries that corner's own latency, as at sign-off.
 source flow/common.tcl
 source flow/top/views.tcl
+source flow/top/clock_wires.tcl
 source flow/partition/reports.tcl
 read_db $results/$::env(HOLD_INPUT).odb
 apply_settings
+top_clock_wires
 set ::clock_tree_built 1
-read_constraints func
+set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
+read_constraints $mode
 
 set corner [lindex $::env(CORNERS) 0]
-set timing $reports/hold_timing_$corner.txt
+set timing $reports/hold_timing_${mode}_$corner.txt
 file delete -force $timing
-estimate_parasitics -placement
+estimate_with_channel -placement
 report_corner_slack $timing "before hold repair"
 
 # ----------------------------------------------------------------------------
@@ -30,11 +33,20 @@ report_corner_slack $timing "before hold repair"
 # alone that took 7,500 buffers, and global routing then overflowed in the
 # west column. The kit's hold cells, which the platform bars with every
 # *xp* cell, are freed for this repair.
+#
+# In shift, the AXI inputs count from clk's mean arrival while their
+# registers sit behind the divider's gate, and the routed top of run R08 missed
+# hold there by 81 to 116 ps; the shift sessions repair those, with the scan
+# enable held at 1 as the mode sets it.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_case_analysis [get_ports scan_en]
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 100 -verbose
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-set_case_analysis 0 [get_ports scan_en]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -43,7 +55,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
+estimate_with_channel -placement
 report_corner_slack $timing "after hold repair"
 report_paths $timing
 

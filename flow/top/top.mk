@@ -119,32 +119,36 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sha
 # clock tree, branch balance and setup repair on the tree
 $(TOP_STAMPS)/tree.sha: FORCE $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS)
 	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS) flow/common.tcl \
-	    flow/top/views.tcl flow/top/clock_tree.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+	    flow/top/views.tcl flow/top/clock_wires.tcl flow/top/clock_tree.tcl flow/partition/reports.tcl \
+	    $($(TOP)_SDC)
 
 $(TOP_BUILD)/5_1_tree.odb: $(TOP_STAMPS)/tree.sha
 	$(call top_stage,5_1_tree,flow/top/clock_tree)
 	@grep "^after" $(TOP_REPORTS)/cts_timing.txt
 	@grep "^after setup repair" $(TOP_REPORTS)/cts_balance.txt
 
-# hold repair, one corner a session, the fast corner first:
-# hold_stage CORNER INPUT OUTPUT
+# hold repair, one corner and mode a session, the fast corner first and func
+# before shift: hold_stage MODE CORNER INPUT OUTPUT
 define hold_stage
-$$(TOP_STAMPS)/hold_$(1).sha: FORCE $$(TOP_BUILD)/$(2).odb $$(PARTITION_LIBS)
-	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS)" $$(TOP_BUILD)/$(2).odb $$(PARTITION_LIBS) flow/common.tcl \
-	    flow/top/views.tcl flow/top/hold.tcl flow/partition/reports.tcl $$($$(TOP)_SDC)
+$$(TOP_STAMPS)/hold_$(1)_$(2).sha: FORCE $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS)
+	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS)" $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS) flow/common.tcl \
+	    flow/top/views.tcl flow/top/clock_wires.tcl flow/top/hold.tcl flow/partition/reports.tcl $$($$(TOP)_SDC)
 
-$$(TOP_BUILD)/$(3).odb: $$(TOP_STAMPS)/hold_$(1).sha
-	$$(call top_stage,$(3),flow/top/hold,CORNERS=$(1) HOLD_INPUT=$(2) HOLD_OUTPUT=$(3))
-	@grep "hold repair" $$(TOP_REPORTS)/hold_timing_$(1).txt
+$$(TOP_BUILD)/$(4).odb: $$(TOP_STAMPS)/hold_$(1)_$(2).sha
+	$$(call top_stage,$(4),flow/top/hold,HOLD_MODE=$(1) CORNERS=$(2) HOLD_INPUT=$(3) HOLD_OUTPUT=$(4))
+	@grep "hold repair" $$(TOP_REPORTS)/hold_timing_$(1)_$(2).txt
 endef
 
-$(eval $(call hold_stage,ff,5_1_tree,5_2_hold))
-$(eval $(call hold_stage,ss,5_2_hold,5_cts))
+$(eval $(call hold_stage,func,ff,5_1_tree,5_2_hold))
+$(eval $(call hold_stage,func,ss,5_2_hold,5_3_hold))
+$(eval $(call hold_stage,shift,ff,5_3_hold,5_4_hold))
+$(eval $(call hold_stage,shift,ss,5_4_hold,5_cts))
 
 # global route and repair on its parasitics
 $(TOP_STAMPS)/global_route.sha: FORCE $(TOP_BUILD)/5_cts.odb $(PARTITION_LIBS)
 	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/5_cts.odb $(PARTITION_LIBS) flow/common.tcl \
-	    flow/top/views.tcl flow/top/global_route.tcl flow/partition/reports.tcl $($(TOP)_SDC)
+	    flow/top/views.tcl flow/top/clock_wires.tcl flow/top/global_route.tcl flow/partition/reports.tcl \
+	    $($(TOP)_SDC)
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_STAMPS)/global_route.sha
 	$(call top_stage,6_1_global_route,flow/top/global_route)
@@ -190,7 +194,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.sha
 TOP_VIEWS       := $(TOP_BUILD)/views_final
 
 $(TOP_STAMPS)/views_final.sha: FORCE $(TOP_BUILD)/6_final.odb $(PARTITION_LIBS)
-	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_final.odb $(PARTITION_LIBS) flow/common.tcl \
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(PARTITION_LIBS) flow/common.tcl \
 	    flow/views.tcl flow/top/views.tcl $($(TOP)_SDC)
 
 $(TOP_VIEWS)/$(TOP).lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/$(TOP)_$(corner).lib) &: $(TOP_STAMPS)/views_final.sha
