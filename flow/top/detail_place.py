@@ -47,10 +47,13 @@ for bterm in block.getBTerms():
             iterm.disconnect()
             iterm.connect(new_net)
     else:
-        bterm.disconnect()
-        bterm.connect(new_net)
-        inst.findITerm(buffer_input).connect(net)
-        inst.findITerm(buffer_output).connect(new_net)
+        # The port keeps its net, whose name the netlist gives the port; the
+        # chain's last flop moves to the new net ahead of the buffer.
+        for iterm in list(net.getITerms()):
+            iterm.disconnect()
+            iterm.connect(new_net)
+        inst.findITerm(buffer_input).connect(new_net)
+        inst.findITerm(buffer_output).connect(net)
     found, x, y = bterm.getFirstPinLocation()
     if not found:
         raise SystemExit(f"detail_place: scan port {name} has no pin")
