@@ -1,18 +1,33 @@
 # ============================================================================
-# eco.tcl : hold buffers on the routed partition
+# eco.tcl : hold buffers on a routed level
 # ============================================================================
+# The partition runs it once, with both corners loaded, from 6_2_detail_route
+# to 6_3_eco. The top runs it once a corner (ECO_INPUT, ECO_OUTPUT), since a
+# session with both corners gives aclk the slow corner's latency up to the
+# divider at the fast one too; its partitions are read as their views.
 source flow/common.tcl
-read_db $results/6_2_detail_route.odb
+if {[info exists ::env(PARTITION_VIEWS)]} {
+    source flow/top/views.tcl
+}
+set eco_input  [expr {[info exists ::env(ECO_INPUT)]  ? $::env(ECO_INPUT)  : "6_2_detail_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_3_eco"}]
+read_db $results/$eco_input.odb
 apply_settings
 set ::clock_tree_built 1
 
 set block  [ord::get_db_block]
-set timing $reports/eco_timing.txt
+set timing $reports/[expr {$eco_output eq "6_3_eco" ? "eco_timing.txt" : "${eco_output}_timing.txt"}]
 file delete -force $timing
 
 # Flat timing at the top reads hold inside the partition 4 to 6 ps worse than
 # the partition alone, so every endpoint is repaired to 8 ps beyond the SDC.
-set hold_margin 8
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+
+# The modes judged in one session. The top's shift constraints cannot follow
+# its func ones in a session (an input delay with a reference pin cannot be
+# replaced), so the top is judged in func alone; the scan enable is left free
+# in the repair, which times the shift paths into every SI pin too.
+set eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : "func shift"}]
 
 # ----------------------------------------------------------------------------
 # Extracted timing of both modes
@@ -61,7 +76,7 @@ proc hold_endpoints {margin args} {
 proc report_modes {file label} {
     set stream [open $file a]
     set misses {}
-    foreach mode {func shift} {
+    foreach mode $::eco_modes {
         read_constraints $mode
         foreach corner $::env(CORNERS) {
             set setup [sta::worst_slack -max -corner $corner]
@@ -84,7 +99,7 @@ proc report_modes {file label} {
 
 define_process_corner -ext_model_index 0 X
 set kept [keep_wires $block]
-extract_corners $results/6_2_detail_route.spef
+extract_corners $results/$eco_input.spef
 set label  "before"
 set misses [report_modes $timing $label]
 puts "eco: [llength $misses] endpoints under the hold margin: $misses"
@@ -127,7 +142,7 @@ proc route_eco {block round} {
     set attempt 0
     while 1 {
         incr attempt
-        set route_log $::results/logs/6_3_eco_route_${round}_$attempt.log
+        set route_log $::results/logs/${::eco_output}_route_${round}_$attempt.log
         utl::redirectFileBegin $route_log
         set failed [catch {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1} message]
         utl::redirectFileEnd
@@ -255,13 +270,13 @@ while {[llength $misses] && $round < 3} {
 
     # Timing on the new route
     set kept   [keep_wires $block]
-    extract_corners $results/6_3_eco.spef
+    extract_corners $results/$eco_output.spef
     set label  "round $round"
     set misses [report_modes $timing $label]
 }
 
 restore_wires $block $kept
-save_stage 6_3_eco
+save_stage $eco_output
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -273,10 +288,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+set first  [lindex $::env(CORNERS) 0]
 set stream [open $timing a]
-foreach mode {func shift} {
-    set change [expr {[dict get $setup_wns $label $mode ss] - [dict get $setup_wns before $mode ss]}]
-    puts $stream [format "setup WNS change at ss, %-5s  %+.1f ps" $mode $change]
+foreach mode $eco_modes {
+    set change [expr {[dict get $setup_wns $label $mode $first] - [dict get $setup_wns before $mode $first]}]
+    puts $stream [format "setup WNS change at %s, %-5s  %+.1f ps" $first $mode $change]
 }
 puts $stream "repair rounds                  $round"
 puts $stream "hold buffers added             $buffers"

@@ -4,7 +4,8 @@
 source flow/common.tcl
 source flow/top/views.tcl
 source flow/partition/reports.tcl
-read_db $results/6_2_detail_route.odb
+# The hold ECO's last database, or the detailed route's for a trial
+read_db $results/[expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "6_2_detail_route"}].odb
 apply_settings
 
 set timing $reports/final_timing.txt
