@@ -16,7 +16,7 @@ apply_settings
 set ::clock_tree_built 1
 
 set block  [ord::get_db_block]
-set timing $reports/[expr {$eco_output eq "6_3_eco" ? "eco_timing.txt" : "${eco_output}_timing.txt"}]
+set timing $reports/[expr {[info exists ::env(ECO_OUTPUT)] ? "${eco_output}_timing.txt" : "eco_timing.txt"}]
 file delete -force $timing
 
 # Flat timing at the top reads hold inside the partition 4 to 6 ps worse than
