@@ -20,6 +20,10 @@ R05    ref_partition  sign-off      +123.3    0         +4.7       0         0  
 R06    ref_partition  sign-off      +121.2    0         -0.4       0         0      10,385      5a84ec6  r06_partition_signoff.rst
 R07    ref_builder    clock tree    +26.0     0         +9.6       0         n/a    n/a         ad69ea3  r07_top_clock_tree.rst
 R08    ref_builder    sign-off      +32.5     0         -116.2     0         0      82,386      ad69ea3  r08_top_signoff.rst
+R09    ref_partition  sign-off      +121.2    0         +8.0       0         0      10,385      ee38b3b  r09_partition_eco.rst
+R10    ref_builder    sign-off      +56.0     0         -20.0      0         0      82,689      55fa08b  r10_top_signoff.rst
+R11    both           make signoff  +121.2    0         -116.2     0         0      n/a         9135704  r11_make_signoff.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
+R11 gives the partition's figures for WNS and the top's for hold; its record lists both levels.

@@ -78,3 +78,8 @@ antenna, rebuilt, levels, goals, faults.
 - power 22.44 mW at TT; static drop 0.331% (VDD) and 0.312% (VSS), estimates.
 - DRC: 258 rules, 0 markers; LVS 7 of 7.
 - bench, coverage, mutants and gate-level simulation pass.
+
+A second whole run on the same layout, after the row's removal (``-j 3``, 38 minutes beside other
+runs), gave ``SIGNOFF OPEN ref_partition``: 27 passed; open: rtl. ``make signoff`` (R11) rebuilt
+the partition from an empty folder and gave the same figures (setup +121.21 ps, hold +8.01 ps,
+22.438 mW), since the flow repeats at a fixed thread count.

@@ -42,7 +42,8 @@ step flat_timing      make flat-timing
 step latency          make latency-netlist THREADS="$THREADS"
 step floorplan        make check-floorplan-partition check-floorplan-top THREADS="$THREADS"
 step scan_partition   python3 scripts/scan_shift.py --netlist build/ref_partition/6_final.v
-step scan_top         python3 scripts/scan_shift.py --netlist build/ref_builder/6_final.v --expect-chains 4
+step scan_top         python3 scripts/scan_shift.py --netlist build/ref_builder/6_final.v --expect-chains 4 \
+                      --lef build/ref_partition/views_final/ref_partition.lef
 step slvt_partition   python3 scripts/slvt_share.py build/ref_partition/6_final.v --top ref_partition
 step slvt_top         python3 scripts/slvt_share.py build/ref_builder/6_final.v --top ref_builder
 step xprop            python3 scripts/xprop_reset.py
