@@ -89,10 +89,17 @@ shift  FF      +5,547     -20.0     +26.0        0             38 (354.7 ps in a
   diameter is the fix, with the tree and the stages after it run again.
 - electrical: 11 pins over the 0.32 ns slew limit at SS, the worst 0.351 ns (R08: 65 pins,
   0.418 ns). Every port now meets a buffer (R08: 69 did not). Capacitance passes.
-- gatesim: every test fails at its start with the assertion ``tile buffer read and written in one
+- gatesim: every test stops at 1 ns with the assertion ``tile buffer read and written in one
   cycle`` in ``u_partition0.u_bank0``, on the synthesized top netlist as on the final one, with
   the partition simulated as its RTL. The check had not been run at the top before this run; R11
-  shows the same at commit 9135704. The cause is not yet found.
+  shows the same at commit 9135704. Diagnosis: gate-level simulation starts every register at a
+  random value, and the bench begins with ``rst_n`` high and resets only in its first test step.
+  The top's reset register feeds the partitions' ``rst_n``, so the assertion, which is read
+  whenever ``rst_n`` is high, sees the banks' random select registers on the first edges. The
+  same binaries with every register started at zero pass: the synthesized netlist through the
+  registers test and the final netlist through the workload test, to their ends (18 and 20 us).
+  The RTL bench starts at zero, which hides it. The fix is an assertion armed by a first reset,
+  or a bench that starts in reset; neither is made yet.
 - record: the top had no row in ``runs/signoff.csv``; a second whole run with ``--record``
   wrote it.
 - levels: open, since the partition's whole run is OPEN on its RTL comparison.
