@@ -65,19 +65,21 @@ sign-off, and medium where it would give wrong results in some operating case.
        buffer switch.
      - medium
      - D fixed at 1, stages only before the macro write or after the macro read (spec 3).
-     - RTL assertion that no macro is read and written in one cycle; three back-to-back tiles
+     - RTL assertion that no macro is read and written in one cycle; three back-to-back tiles;
+       gate-level runs at both levels (R09 passes; R10 fires the assertion before the bench's
+       first reset, listed in ``signoff/pending``)
    * - R7
      - Partition origins and macro rows off the routing lattice put pins off the top's tracks.
      - medium
      - Outlines, origins and macros on a 0.96 um lattice, rows on 8.64 um (spec 7).
-     - floorplan check in CI
+     - floorplan check in CI and in ``make signoff`` (R11)
    * - R8
      - The kit's macro Liberty charges 1.345 pJ a clock edge, so power and IR would count about
        4 mW a macro, and one feed point a bump overstated the top's drop.
      - medium
      - Macro Liberty copies without internal power and leakage, 1.2 mW a macro, bumps as
        points under each pad, drop shared 0.75% and 2.25% (spec 8).
-     - sign-off power and IR at both levels
+     - sign-off power and IR at both levels (R09: 22.4 mW, 0.33%; R10: 106.9 mW, 0.90%)
    * - R9
      - ``trim`` changing between the sum and reference stages gave a 10-bit overflow, and a swap
        while counting forwarded a count into the wrong copy.
