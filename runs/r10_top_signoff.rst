@@ -100,8 +100,9 @@ shift  FF      +5,547     -20.0     +26.0        0             38 (354.7 ps in a
   registers test and the final netlist through the workload test, to their ends (18 and 20 us).
   The RTL bench starts at zero, which hides it. The fix is an assertion armed by a first reset,
   or a bench that starts in reset; neither is made yet.
-- record: the top had no row in ``runs/signoff.csv``; a second whole run with ``--record``
-  wrote it.
+- record: the top had no row in ``runs/signoff.csv``. A second whole run on the same layout with
+  ``--record`` (``-j 4``, 67 minutes) wrote it, and gave the same figures and failures
+  (``SIGNOFF FAIL``: 24 passed; failed: gatesim, slack, clocks; open: electrical, levels).
 - levels: open, since the partition's whole run is OPEN on its RTL comparison.
 - Passes: lock, size, structure (the stale [[allow]] names were removed), design, equiv, rtl,
   crossings, placement, macros, grid, routing, parasitics, corners, power (106.9 mW at TT,
