@@ -25,8 +25,10 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 
 # The modes judged in one session. The top's shift constraints cannot follow
 # its func ones in a session (an input delay with a reference pin cannot be
-# replaced), so the top is judged in func alone; the scan enable is left free
-# in the repair, which times the shift paths into every SI pin too.
+# replaced), so the top runs a session for each mode. The scan enable is left
+# free in the repair, which times the shift paths into every SI pin in func
+# too; the shift session adds the AXI inputs, whose budgets count from clk in
+# that mode.
 set eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : "func shift"}]
 
 # ----------------------------------------------------------------------------
@@ -92,7 +94,10 @@ proc report_modes {file label} {
             }
         }
     }
-    read_constraints func
+    # With one mode judged, its constraints stay loaded for the repair.
+    if {[llength $::eco_modes] > 1} {
+        read_constraints func
+    }
     close $stream
     return [dict keys $misses]
 }

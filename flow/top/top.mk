@@ -165,29 +165,33 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route.sha
 	$(call top_stage,6_2_detail_route,flow/top/detail_route)
 	@grep "Total wire length =\|Total number of vias\|Number of violations" $(TOP_LOGS)/6_2_detail_route.log | tail -3
 
-# hold ECO on the routed top, one corner a session, the fast corner first,
-# since with both corners loaded aclk takes the slow corner's latency up to
-# the divider at the fast one too: eco_stage CORNER INPUT OUTPUT
+# hold ECO on the routed top, one corner and mode a session, since with both
+# corners loaded aclk takes the slow corner's latency up to the divider at the
+# fast one too, and the top's shift constraints cannot follow func in one
+# session: func at FF, then SS, then shift at FF, where the routed top of run
+# R10 missed hold on the AXI inputs (SS passed by 7.2 ps):
+# eco_stage MODE CORNER INPUT OUTPUT
 define eco_stage
-$$(TOP_STAMPS)/eco_$(1).sha: FORCE $$(TOP_BUILD)/$(2).odb $$(PARTITION_LIBS)
-	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS)" $$(TOP_BUILD)/$(2).odb $$(PARTITION_LIBS) flow/common.tcl \
+$$(TOP_STAMPS)/eco_$(1)_$(2).sha: FORCE $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS)
+	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS)" $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS) flow/common.tcl \
 	    flow/top/views.tcl flow/partition/eco.tcl $$($$(TOP)_SDC)
 
-$$(TOP_BUILD)/$(3).odb: $$(TOP_STAMPS)/eco_$(1).sha
-	$$(call top_stage,$(3),flow/partition/eco,CORNERS=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_HOLD_MARGIN=5 ECO_MODES=func)
-	@cat $$(TOP_REPORTS)/$(3)_timing.txt
+$$(TOP_BUILD)/$(4).odb: $$(TOP_STAMPS)/eco_$(1)_$(2).sha
+	$$(call top_stage,$(4),flow/partition/eco,CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_HOLD_MARGIN=5 ECO_MODES=$(1))
+	@cat $$(TOP_REPORTS)/$(4)_timing.txt
 endef
 
-$(eval $(call eco_stage,ff,6_2_detail_route,6_3_eco))
-$(eval $(call eco_stage,ss,6_3_eco,6_4_eco))
+$(eval $(call eco_stage,func,ff,6_2_detail_route,6_3_eco))
+$(eval $(call eco_stage,func,ss,6_3_eco,6_4_eco))
+$(eval $(call eco_stage,shift,ff,6_4_eco,6_5_eco))
 
 # fill, final database, netlist, DEF and routed timing
-$(TOP_STAMPS)/final.sha: FORCE $(TOP_BUILD)/6_4_eco.odb $(PARTITION_LIBS)
-	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_4_eco.odb $(PARTITION_LIBS) flow/common.tcl \
+$(TOP_STAMPS)/final.sha: FORCE $(TOP_BUILD)/6_5_eco.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_5_eco.odb $(PARTITION_LIBS) flow/common.tcl \
 	    flow/top/views.tcl flow/top/final.tcl flow/partition/reports.tcl $($(TOP)_SDC)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final.sha
-	$(call top_stage,6_final,flow/top/final,FINAL_INPUT=6_4_eco)
+	$(call top_stage,6_final,flow/top/final,FINAL_INPUT=6_5_eco)
 	@grep "^routed" $(TOP_REPORTS)/final_timing.txt
 
 # GDS with the partition's layout merged in, and the layout picture
@@ -229,7 +233,7 @@ $(TOP_VIEWS)/$(TOP).lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/$(TOP)_$(corner).
 
 $(TOP)-cts: $(TOP_BUILD)/5_cts.odb
 $(TOP)-global-route: $(TOP_BUILD)/6_1_global_route.odb
-$(TOP)-eco: $(TOP_BUILD)/6_4_eco.odb
+$(TOP)-eco: $(TOP_BUILD)/6_5_eco.odb
 $(TOP)-route: $(TOP_BUILD)/6_final.odb
 $(TOP)-gds: $(TOP_BUILD)/6_final.gds
 $(TOP)-views: $(TOP_VIEWS)/$(TOP).lef
