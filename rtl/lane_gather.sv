@@ -3,14 +3,15 @@
 // ============================================================================
 
 module lane_gather #(
-    parameter int LANES = 4,
-    parameter int SLOTS = 1
+    parameter int LANES  = 4,
+    parameter int SLOTS  = 1,
+    parameter int VALIDS = 1
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
     input  logic                         scan_en,
     input  logic [7:0][SLOTS-1:0][63:0]  held_words,
-    input  logic [LANES-1:0]             gather_valid,
+    input  logic [VALIDS-1:0]            gather_valid,
     input  logic [3:0]                   gather_base,
     input  logic                         gather_trim,
     output logic [LANES-1:0]             lane_valid,
@@ -18,12 +19,15 @@ module lane_gather #(
     output logic [LANES-1:0][63:0]       lane_values
 );
 
-    // valid
+    // valid: one register serves every lane where all lanes gather in the
+    // same cycles (VALIDS = 1, see tile_control), else one a lane
+    logic [VALIDS-1:0] valid_q;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            lane_valid <= '0;
+            valid_q <= '0;
         end else begin
-            lane_valid <= gather_valid;
+            valid_q <= gather_valid;
         end
     end
 
@@ -40,7 +44,10 @@ module lane_gather #(
         logic        trim_q;
         logic [63:0] values_q;
 
-        assign position   = gather_base + 4'(k);
+        localparam int V = VALIDS == 1 ? 0 : k;
+
+        assign lane_valid[k] = valid_q[V];
+        assign position      = gather_base + 4'(k);
         assign byte_index = SLOTS == 2 ? position : {1'b0, position[2:0]};
 
         for (genvar i = 0; i < 8; i++) begin : g_die
@@ -52,7 +59,7 @@ module lane_gather #(
 
         clock_gate u_gate (
             .clk       (clk),
-            .enable    (gather_valid[k]),
+            .enable    (gather_valid[V]),
             .scan_en   (scan_en),
             .gated_clk (lane_clk)
         );

@@ -90,8 +90,15 @@ module ref_bank #(
     // ========================================================================
     // Assertions
     // ========================================================================
+    // Armed by the first reset: before it the registers hold their start
+    // values. reset_seen drives no logic, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (reset_seen && rst_n) begin
             assert ((write_select & read_select) == 2'b00)
             else $error("tile buffer read and written in one cycle");
         end

@@ -23,6 +23,9 @@ module ref_partition
     // Three lanes need two held groups a bank, since a cycle's positions can
     // span two groups.
     localparam int SLOTS = LANES == 4 ? 1 : 2;
+    // Distinct lane valid bits: one where every lane is busy in every output
+    // cycle of a tile (LANES divides its 1,024 positions)
+    localparam int VALIDS = 1024 % LANES == 0 ? 1 : LANES;
 
     logic                         beat_valid;
     logic [255:0]                 beat_data;
@@ -39,7 +42,7 @@ module ref_partition
     logic                         read_buffer;
     logic [6:0]                   read_address;
     logic [7:0][SLOTS-1:0][63:0]  held_words;
-    logic [LANES-1:0]             gather_valid;
+    logic [VALIDS-1:0]            gather_valid;
     logic [3:0]                   gather_base;
     logic                         gather_trim;
     logic [LANES-1:0]             lane_in_valid;
@@ -88,7 +91,8 @@ module ref_partition
     );
 
     tile_control #(
-        .LANES (LANES)
+        .LANES  (LANES),
+        .VALIDS (VALIDS)
     ) u_control (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -239,8 +243,9 @@ module ref_partition
     // Read side and lanes
     // ========================================================================
     lane_gather #(
-        .LANES (LANES),
-        .SLOTS (SLOTS)
+        .LANES  (LANES),
+        .SLOTS  (SLOTS),
+        .VALIDS (VALIDS)
     ) u_gather (
         .clk          (clk),
         .rst_n        (rst_n),

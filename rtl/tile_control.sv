@@ -3,7 +3,8 @@
 // ============================================================================
 
 module tile_control #(
-    parameter int LANES = 4
+    parameter int LANES  = 4,
+    parameter int VALIDS = 1
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -14,7 +15,7 @@ module tile_control #(
     output logic             read_enable,
     output logic             read_buffer,
     output logic [6:0]       read_address,
-    output logic [LANES-1:0] gather_valid,
+    output logic [VALIDS-1:0] gather_valid,
     output logic [3:0]       gather_base,
     output logic             gather_trim
 );
@@ -102,17 +103,35 @@ module tile_control #(
     // ========================================================================
     // Gather control, edges 5 and 6 of each output cycle
     // ========================================================================
-    logic [LANES-1:0] lane_busy;
-    logic [3:0]       first_position;
-    logic [LANES-1:0] read_valid;
-    logic [3:0]       read_base;
-    logic             read_trim;
+    // With LANES dividing the tile's positions (4), every lane is busy in
+    // every output cycle and one valid register serves all lanes (VALIDS =
+    // 1): kept per lane, the copies were equal, synthesis merged them, and
+    // their fanout of one clock gate and one register a lane gave them no
+    // timing role. With 3 lanes the last cycle of a tile has fewer busy
+    // lanes than LANES, and each lane keeps its own (VALIDS = LANES).
+    //
+    // The base is LANES times the cycle, modulo 16. Its low BASE_LOW bits
+    // are always zero and are not registered.
+    localparam int BASE_LOW = LANES % 4 == 0 ? 2 : (LANES % 2 == 0 ? 1 : 0);
 
-    for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [VALIDS-1:0]     lane_busy;
+    logic [3:0]            first_position;
+    logic [VALIDS-1:0]     read_valid;
+    logic [3-BASE_LOW:0]   read_base;
+    logic [3-BASE_LOW:0]   gather_base_q;
+    logic                  read_trim;
+
+    if (VALIDS != (TAIL == LANES ? 1 : LANES)) begin : g_valids_check
+        $error("tile_control: VALIDS is %0d, and must be 1 where LANES divides %0d, else LANES",
+               VALIDS, POSITIONS);
+    end
+
+    for (genvar k = 0; k < VALIDS; k++) begin : g_lane
         assign lane_busy[k] = reading & (k < TAIL || !last_cycle);
     end
 
     assign first_position = 4'(cycle * LANES);
+    assign gather_base    = 4'(gather_base_q) << BASE_LOW;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -125,19 +144,26 @@ module tile_control #(
     end
 
     always_ff @(posedge clk) begin
-        read_base   <= first_position;
-        read_trim   <= tile_trim[read_buffer];
-        gather_base <= read_base;
-        gather_trim <= read_trim;
+        read_base     <= first_position[3:BASE_LOW];
+        read_trim     <= tile_trim[read_buffer];
+        gather_base_q <= read_base;
+        gather_trim   <= read_trim;
     end
 
     // ========================================================================
     // Assertions
     // ========================================================================
     // A commit while the previous tile is still read restarts the schedule
-    // and lets the next tile's beats overwrite unread words.
+    // and lets the next tile's beats overwrite unread words. The check is
+    // armed by the first reset: before it the registers hold their start
+    // values. reset_seen drives no logic, so synthesis removes it.
+    logic reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && commit_written) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+        if (reset_seen && rst_n && commit_written) begin
             assert (!reading || last_cycle)
             else $error("tile committed while the previous tile is still read");
         end
