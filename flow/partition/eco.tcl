@@ -31,6 +31,12 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # that mode.
 set eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : "func shift"}]
 
+# Slew repair on the extracted route (ECO_SLEW = 1), at the slow corner. The
+# routed top of run R12 had 11 pins over the 0.32 ns limit at SS, up to
+# 0.352 ns, on nets that global route had estimated within its 30% margin:
+# a NOR2x1 drove 60 um of detoured wire in the north strip.
+set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "1"}]
+
 # ----------------------------------------------------------------------------
 # Extracted timing of both modes
 # ----------------------------------------------------------------------------
@@ -85,8 +91,10 @@ proc report_modes {file label} {
             set hold  [sta::worst_slack -min -corner $corner]
             set pins  [hold_endpoints $::hold_margin -corner $corner]
             dict set ::setup_wns $label $mode $corner $setup
-            set line [format "%-10s %-5s %-3s setup WNS %7.1f  hold WNS %6.1f  under %d ps %4d" \
-                $label $mode $corner $setup $hold $::hold_margin [llength $pins]]
+            set slews [sta::max_slew_violation_count]
+            dict set ::slew_misses $label $slews
+            set line [format "%-10s %-5s %-3s setup WNS %7.1f  hold WNS %6.1f  under %d ps %4d  slew over %d" \
+                $label $mode $corner $setup $hold $::hold_margin [llength $pins] $slews]
             puts $line
             puts $stream $line
             foreach pin $pins {
@@ -199,7 +207,10 @@ proc route_eco {block round} {
 set round      0
 set index      0
 set violations "no route"
-while {[llength $misses] && $round < 3} {
+proc slew_left {label} {
+    return [expr {$::eco_slew && [dict get $::slew_misses $label] > 0}]
+}
+while {([llength $misses] || [slew_left $label]) && $round < 3} {
     incr round
     set masters {}
     foreach inst [$block getInsts] {
@@ -217,6 +228,10 @@ while {[llength $misses] && $round < 3} {
     # the second round on, every endpoint that extraction leaves under the
     # margin gets the buffer instead.
     global_route -start_incremental
+    if {[slew_left $label]} {
+        repair_design -slew_margin 10 -verbose
+        puts "eco: round $round slew repair, [sta::max_slew_violation_count] pins over left in the estimate"
+    }
     if {$round == 1} {
         unset_case_analysis [get_ports scan_en]
         repair_timing -hold -hold_margin $hold_margin -verbose
@@ -303,6 +318,7 @@ puts $stream "repair rounds                  $round"
 puts $stream "hold buffers added             $buffers"
 puts $stream "endpoints under the margin     [llength $misses] $misses"
 puts $stream "router violations              $violations"
+puts $stream "pins over the slew limit       [dict get $slew_misses $label]"
 close $stream
 puts "eco: $round rounds, $buffers hold buffers, [llength $misses] endpoints under the hold margin,\
     $violations router violations"

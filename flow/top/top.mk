@@ -169,20 +169,21 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route.sha
 # corners loaded aclk takes the slow corner's latency up to the divider at the
 # fast one too, and the top's shift constraints cannot follow func in one
 # session: func at FF, then SS, then shift at FF, where the routed top of run
-# R10 missed hold on the AXI inputs (SS passed by 7.2 ps):
-# eco_stage MODE CORNER INPUT OUTPUT
+# R10 missed hold on the AXI inputs (SS passed by 7.2 ps). The SS session
+# also repairs slew on the extracted route, where the 0.32 ns limit binds:
+# eco_stage MODE CORNER INPUT OUTPUT [SETTINGS]
 define eco_stage
 $$(TOP_STAMPS)/eco_$(1)_$(2).sha: FORCE $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS)
-	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS)" $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS) flow/common.tcl \
+	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS) | $(5)" $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS) flow/common.tcl \
 	    flow/top/views.tcl flow/partition/eco.tcl $$($$(TOP)_SDC)
 
 $$(TOP_BUILD)/$(4).odb: $$(TOP_STAMPS)/eco_$(1)_$(2).sha
-	$$(call top_stage,$(4),flow/partition/eco,CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_HOLD_MARGIN=5 ECO_MODES=$(1))
+	$$(call top_stage,$(4),flow/partition/eco,CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_HOLD_MARGIN=5 ECO_MODES=$(1) $(5))
 	@cat $$(TOP_REPORTS)/$(4)_timing.txt
 endef
 
 $(eval $(call eco_stage,func,ff,6_2_detail_route,6_3_eco))
-$(eval $(call eco_stage,func,ss,6_3_eco,6_4_eco))
+$(eval $(call eco_stage,func,ss,6_3_eco,6_4_eco,ECO_SLEW=1))
 $(eval $(call eco_stage,shift,ff,6_4_eco,6_5_eco))
 
 # fill, final database, netlist, DEF and routed timing
