@@ -93,13 +93,13 @@ load_ff   = 3.0
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 5.0]
 load_ff   = 3.0
 
 [[timing.port]]

@@ -31,8 +31,8 @@ set_output_delay {*}$outside -min 0   $axi_outputs
 # ----------------------------------------------------------------------------
 # Test, south edge
 # ----------------------------------------------------------------------------
-# Tester channels, 4 ns of the 10 ns shift cycle on each side
-set_input_delay  {*}$outside -max 4000 [get_ports scan_in*]
+# Tester channels, 5 ns of the 10 ns shift cycle on each side
+set_input_delay  {*}$outside -max 5000 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]

@@ -19,8 +19,9 @@ source [file join [file dirname [info script]] ref_partition.common.sdc]
 # ----------------------------------------------------------------------------
 # Test
 # ----------------------------------------------------------------------------
-# Tester channels, 4 ns of the 10 ns shift cycle on each side
-set_input_delay  {*}$outside -max 4000 [get_ports scan_in*]
+# The top's tester budget of 5 ns on each side, and 0.5 ns for the top's
+# scan wiring between its pins and the partition's
+set_input_delay  {*}$outside -max 5500 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -max 5500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]
