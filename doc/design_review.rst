@@ -12,8 +12,15 @@ Reference Builder Review
 The plan was reviewed before design work against the requirements alone. Concrete cases were
 worked through it for ordinary operation, for limits, errors and mode changes, and for the budgets
 of area, pins, timing and power. Each fault below was shown by a failing case. The fix is now part
-of the specification, and the last column names the test or run that covers it. A second reading of
-the plan added the cases R13 to R18.
+of the Reference Builder Specification, whose sections the fix column names. A second reading of
+the plan added the cases R13 to R18. Row R19 is a later change to the RTL, entered with the
+sign-off items that gave its reason.
+
+The last column names a test or run that has passed and shows the fix. R09 is the sign-off run of
+the routed partition and R12 that of the routed top, each with the check or bench test that shows
+it. CI is ``make ci`` at commit abd34b6, in which all 16 steps passed. These are the runs of the
+current layouts, and all of them were made before the RTL change of R19, whose own run is pending.
+Where no passing test or run shows part of a fix, the row says so under "open".
 
 2. Findings
 ===========
@@ -23,123 +30,193 @@ sign-off, and medium where it would give wrong results in some operating case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 27 8 27 33
 
    * - No.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - With ``axi_phase`` high in the cycle before the controller's edge, ``aclk`` rose one core
        cycle late and AXI inputs kept 0.1 ns instead of 1.1 ns, hidden by the SDC's edges.
      - high
      - ``axi_phase`` is high in the core cycle that starts at each controller edge (spec 5.1).
-     - bench: controller model and AXI handshake timing in every run; gate-level runs
+     - R12 ``bench``, nine tests, which fail on any AXI output change away from a controller
+       edge. R12 ``slack`` and ``clocks``, the AXI ports on ``aclk`` at SS, TT and FF. Open: the
+       top's gate-level runs (R12 ``gatesim``, see R19).
    * - R2
      - Deviation and square with a carry-propagate add needed about 1,190 ps at SS against
        970 ps available.
      - high
      - Deviations, squares and their sum with saturation in three stages (spec 3).
-     - placed timing at SS with scan, clock gates, OCV and uncertainty; SLVT share per level
+     - R09 ``slack``: setup +121.2 ps at SS, routed, with scan, clock gates, OCV and uncertainty.
+       SLVT share (``scripts/slvt_share.py``) 11.0% of the R09 final netlist and 11.7% of the
+       top's synthesized netlist of R12.
    * - R3
      - The plan's 17 registers gave L = 16 when counted from the sampling edge.
      - medium
      - L is defined in edges and numbered edge by edge, L = 17 (spec 3).
-     - bench ``test=workload`` prints ``FIGURE latency_cycles``, on RTL and both netlists
+     - R12 ``bench`` and ``goals``, L = 17 in every tile of the nine tests (RTL). R09
+       ``gatesim``, the partition's synthesized and final netlists in the RTL top.
+       ``make latency-netlist``, L = 17 on both synthesized netlists (R11). Open: the top's
+       netlists (R12 ``gatesim``, see R19).
    * - R4
      - A read-side rotation could never change an output, since the lanes are symmetric in their
        inputs, so its cells served no function.
      - medium
      - No read-side rotation. The lane input order is free (spec 2.4).
-     - model comparison with random die data; mutant run
+     - ``make compare``, random die data against the model, ``LANES`` 4 and 3 (CI). Open: the
+       mutant runs pass their bars (R09 96.7%, R12 93.3%) but leave survivors beside the read
+       path, in the read counter and read enable of ``tile_control`` (R09) and at a bank macro's
+       clock pin (R12).
    * - R5
      - A region code per tile put 128 counts in the wrong histogram when the region changed
        inside a tile.
      - medium
      - A 32-entry region table for each tile buffer, written by each row's die-0 beat
        (spec 2.8).
-     - bench ``test=histogram``, region change inside a tile
+     - R12 ``bench``, ``test=histogram``, region changes inside a tile.
    * - R6
      - One more read-address register put a read and a write on one single-port macro at the
        buffer switch.
      - medium
      - D fixed at 1, stages only before the macro write or after the macro read (spec 3).
-     - RTL assertion that no macro is read and written in one cycle; three back-to-back tiles;
-       gate-level runs at both levels (R09 passes; R10 fires the assertion before the bench's
-       first reset, listed in ``signoff/pending``)
+     - R12 ``bench``, the ``ref_bank`` assertion that no macro is read and written in one cycle,
+       in every test, and ``test=streaming``, back-to-back tiles around the buffer switch. R09
+       ``gatesim``, the partition's netlists from four start states. Open: the top's gate-level
+       runs (R12 ``gatesim``, see R19).
    * - R7
      - Partition origins and macro rows off the routing lattice put pins off the top's tracks.
      - medium
      - Outlines, origins and macros on a 0.96 um lattice, rows on 8.64 um (spec 7).
-     - floorplan check in CI and in ``make signoff`` (R11)
+     - ``scripts/check_floorplan.py`` on the partition's placed database (CI) and on both levels
+       (R11). R12 ``macros`` and ``placement``.
    * - R8
      - The kit's macro Liberty charges 1.345 pJ a clock edge, so power and IR would count about
        4 mW a macro, and one feed point a bump overstated the top's drop.
      - medium
      - Macro Liberty copies without internal power and leakage, 1.2 mW a macro, bumps as
        points under each pad, drop shared 0.75% and 2.25% (spec 8).
-     - sign-off power and IR at both levels (R09: 22.4 mW, 0.33%; R10: 106.9 mW, 0.90%)
+     - R09 ``power`` and ``ir``: 22.44 mW, of which 19.20 mW for the 16 macros, drop 0.33%
+       (VDD) and 0.31% (VSS). R12: 106.9 mW, drop 0.75% and 0.90%. Estimates. Open: no run
+       models the bumps, since sign-off's IR analysis holds every M9 strap ideal along its
+       length.
    * - R9
      - ``trim`` changing between the sum and reference stages gave a 10-bit overflow, and a swap
        while counting forwarded a count into the wrong copy.
      - medium
      - Working copies loaded at a tile's first beat, ``trim`` travels with each position,
        updates carry their copy (spec 2.7, 2.8).
-     - bench ``test=config_sweep`` and ``test=swap_sweep``, writes in every cycle of a tile
+     - R12 ``bench``, ``test=config_sweep`` and ``test=swap_sweep``, a write in every
+       controller cycle of a tile.
    * - R10
      - After ``s_axi_aresetn`` alone a surviving response flag raised RVALID, and a one-cycle
        ``rst_n`` cleared a request that the AXI side never saw end.
      - medium
      - Either reset clears both sides of every request, ``rst_n`` ends ``clk``-side accesses
        with SLVERR and lasts at least two ``aclk`` cycles (spec 5.2).
-     - bench ``test=resets`` and ``test=reset_sweep``, each reset alone and together in each cycle of a transfer
+     - R12 ``bench``, ``test=resets`` and ``test=reset_sweep``, each reset alone and both in
+       each cycle of a transfer. R09 ``gatesim`` from four start states.
+       ``scripts/xprop_reset.py`` (CI). Open: a random start at the top's netlists (R12
+       ``gatesim``, see R19).
    * - R11
      - A tile cut short made the next tile rewrite a buffer still being read, and a reset released
        in mid tile shifted every later tile.
      - medium
      - A tile starts only at row 0 and die 0 and ends on its 256th beat, a mismatch drops it
        (spec 2.2).
-     - bench ``test=bad_tiles``
+     - R12 ``bench``, ``test=bad_tiles``, and ``test=resets``, ``rst_n`` released in mid tile.
    * - R12
      - With three lanes a tile takes 342 cycles, so at full rate L grew with every tile.
      - medium
      - Four lanes are built. The three-lane schedule is stated, with tiles at least 342 cycles
        apart (spec 4).
-     - model comparison run with ``LANES`` = 3 in CI
+     - ``make compare`` with ``LANES`` = 3 (CI).
    * - R13
      - A swap requested after the last tile never took effect, because no further tile boundary
        came, so the host could not read a wafer's final counts.
      - medium
      - A pending swap also takes effect when the histogram is idle (spec 2.8).
-     - bench ``test=histogram``, swap with the input idle
+     - R12 ``bench``, ``test=histogram``, a swap with the input idle.
    * - R14
      - The top's IR run loaded only the top's eight macros, about a ninth of the real current
        through the M8 and M9 grid.
      - medium
      - The top IR run loads each partition with its own signed-off power (spec 8).
-     - sign-off IR at the top
+     - R12 ``ir``: each copy carries the 22.44 mW of R09, SRAMs included, and the load of
+       106.95 mW equals the top's own 17.20 mW plus 4 x 22.44 mW (section 3). Estimates.
    * - R15
      - The scale of the noise value was open, and two natural readings differed by a factor of 16
        and in where they saturate.
      - medium
      - Noise in grey levels squared, truncated and saturated to 16 bits, with worked examples
        (spec 2.5).
-     - bench ``test=workload`` and the model's tests on the examples
+     - R12 ``bench``, ``test=workload``. ``tests/test_model.py`` on the worked examples and
+       ``tests/check_lane_arithmetic.py`` (CI).
    * - R16
      - A lost last beat followed by the next tile's first beat could cost the next tile as well.
      - medium
      - A mismatching row 0, die 0 beat counts one error and starts the new tile (spec 2.2).
-     - bench ``test=bad_tiles``
+     - R12 ``bench``, ``test=bad_tiles``, an early row 0, die 0 beat that restarts the tile.
    * - R17
      - After ``s_axi_aresetn`` alone the next tile boundary loaded the reset values of
        ``CONTROL`` into the working copies.
      - medium
      - A load happens only after a completed ``CONTROL`` write, and ``s_axi_aresetn`` clears the
        load request (spec 2.7).
-     - bench ``test=resets``
+     - R12 ``bench``, ``test=resets``, ``s_axi_aresetn`` alone in mid transfer.
    * - R18
      - D = 2 put a read and a write on one macro in the same cycle at full rate.
      - medium
      - D is fixed at 1 (spec 3).
-     - as R6
+     - As R6.
+   * - R19
+     - The RTL comparison of the partition found 394 of 3,727 registers different, because
+       synthesis merged the lanes' equal valid registers (R09 ``rtl:registers``). The assertions
+       of ``ref_bank`` and ``tile_control`` fired under Verilator's random start values before
+       the bench's first reset (R12 ``gatesim``).
+     - high
+     - In ``tile_control`` and ``lane_gather``, ``read_valid``, ``gather_valid`` and
+       ``lane_valid`` are one register each for all four lanes (``VALIDS`` = 1), and one a lane
+       at three lanes. The constant low bits of ``read_base`` and ``gather_base`` are not
+       registered. Both assertions are armed by the first reset.
+     - Pending: a partition sign-off run.
+
+The rows with an open part are R1, R3, R4, R6, R8, R10 and R18 (as R6). R19 is pending its run.
+
+3. Top IR Load
+==============
+
+The load that the top's IR run (R12) places on the grid is compared below with the power reports
+of both levels. The IR figures are the instance loads of the run's ``VDD`` and ``VSS`` analyses,
+which are equal, and the power figures are those of the sign-off ``power`` checks at TT.
+
+==============================  ============  ===============================================
+Load                            IR run (mW)   Power reports (mW)
+==============================  ============  ===============================================
+Each partition copy             22.438        22.438 (R09), of which 19.204 for its 16
+                                              ``fakeram7_128x64``
+Four partitions                 89.753        4 x 22.438 = 89.753
+``fakeregfile_128x64``, 8       9.601         9.601 (R12)
+Top's other cells               7.594         7.594 (R12), of which 2.656 clock
+Top's own power                 17.195        106.948 - 89.753 = 17.195 (R12)
+Block                           106.948       17.195 + 4 x 22.438 = 106.948
+==============================  ============  ===============================================
+
+Each copy's current enters through its own M6 supply pins. Summed from the run's current reports,
+the vias between M6 and M7 inside each partition's outline carry 32.06 mA on each rail, against
+22.438 mW / 0.7 V = 32.05 mA, and those outside the outlines carry 24.57 mA, against 24.56 mA for
+the top's own 17.195 mW.
+The power check of R12 notes that each ``ref_partition`` counts with the 22.44 mW of its own run.
+
+The reports do not show the following.
+
+- The SRAM share of a copy's 22.438 mW. The top's reports carry one figure for each copy, and the
+  19.204 mW of its macros is shown only by the partition's own report (R09).
+- The drop inside a partition. The top's run holds each copy as one load at its M6 pins (one node
+  a rail in its voltage report), so the partition's own 0.33% and 0.31% (R09) add to the top's
+  0.75% and 0.90% by the shared limit, not in one analysis.
+- A different load for each copy. All four carry the one figure of R09.
+- The load at full input rate. Both power figures are means over the workload run, in which beats
+  arrive in 8.3% of the cycles, and only the macros' 1.2 mW each is a full-load figure.
