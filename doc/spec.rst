@@ -364,6 +364,33 @@ starting utilization. Four partitions at a pitch of 84.48 um, with the 5.76 um s
 y = 343.68. The north strip holds the eight register files of 8.36 um width. The width is the
 partition's 250.56 um plus the two 19.2 um columns.
 
+The cell count of the estimate proved low, while its cell area held. The partition synthesizes to
+30,778 cells of about 3,630 um\ :sup:`2` in all (run R01), so its cells average about
+0.118 um\ :sup:`2` rather than 0.15 um\ :sup:`2`. The difference comes mostly from inverters:
+every ASAP7 flip-flop has an inverted output alone, and 3,012 of the partition's 3,703 flip-flops
+drive an inverter. The top synthesizes to 12,381 cells of its own (run R02), close to its estimate
+of 12,000. The planned size of the block is therefore about 135,500 logic cells at synthesis
+(4 x 30,800 + 12,400) in place of about 108,000. The outline and the starting utilization stand,
+because they rest on the cell area. Layout adds clock, hold and repair buffers, taps and tie
+cells, so the routed block holds about 192,000 placed instances without fill.
+
+The placed instances of the routed block (partition of run R09, top of run R12, counted by ``make
+instance-count``) are listed below by kind.
+
+===============================  ===========  ================  ===========  ===========
+Kind                             Partition    Four partitions   Top's own    Block
+===============================  ===========  ================  ===========  ===========
+Logic cells                      29,908       119,632           11,805       131,437
+Clock buffers and inverters      866          3,464             477          3,941
+Hold buffers                     5,729        22,916            2,918        25,834
+Port and repair buffers          2,175        8,700             2,483        11,183
+Taps and row ends                2,904        11,616            7,490        19,106
+Tie cells                        1            4                 0            4
+Macros                           16           64                8            72
+Placed, without fill             41,599       166,396           25,181       191,577
+Fill and decap cells             286,385      1,145,540         566,132      1,711,672
+===============================  ===========  ================  ===========  ===========
+
 Inside a partition the 16 macros form two rows, at y = 0 and y = 56.16, flush with the south and
 north edges. The macro height of 21.60 um is not a multiple of 0.96 um, so the macros lie on the
 lattice in x and on the 2.16 um grid of whole rows and M4 tracks in y. The south and north edge rows
