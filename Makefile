@@ -329,3 +329,5 @@ compare:
 # Flat timing and netlist latency
 # ============================================================================
 include flow/checks.mk
+include flow/exit.mk
+include flow/handoff.mk
