@@ -331,3 +331,4 @@ compare:
 include flow/checks.mk
 include flow/exit.mk
 include flow/handoff.mk
+include flow/bumps.mk

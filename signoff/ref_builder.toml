@@ -1,7 +1,7 @@
 # ============================================================================
 # ref_builder.toml : sign-off configuration of the block's top level
 # ============================================================================
-include = "signoff/ref_builder.limits.toml"
+include = ["signoff/ref_builder.limits.toml", "signoff/ref_builder.bumps.toml"]
 design  = "designs/ref_builder.json"
 patience = 4
 
