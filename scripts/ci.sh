@@ -43,6 +43,7 @@ step bench_top    signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
 step flow         make ci-flow THREADS="$THREADS"
 step top_synth    make ref_builder-synth THREADS="$THREADS"
 step own_checks   make check-withdrawn check-slvt check-floorplan-partition test-checks test-check-floorplan THREADS="$THREADS"
+step exit_checks  make test-check-withdrawn-all test-handoff THREADS="$THREADS"
 step scan_shift   python3 scripts/scan_shift.py --netlist build/ref_partition/4_place.v
 step scan_fail    python3 scripts/scan_shift.py --self-test
 step early_partition signoff_step "$LOGS/early_partition" signoff/ref_partition.toml \

@@ -9,44 +9,54 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+BESIDE_THREADS=${BESIDE_THREADS:-6}
 LOGS=build/signoff_run
 mkdir -p "$LOGS"
+rm -f "$LOGS"/*.result
 source scripts/steps.sh
 begin=$(date +%s)
 
 # Only SIGNOFF PASS passes. The verdict line is kept for the summary.
 signoff_level() {
-    local level=$1
-    signoff run "signoff/$level.toml" -j "$THREADS" --out "build/signoff/$level" > "$LOGS/$level.verdict" 2>&1
+    local level=$1 jobs=$2
+    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" > "$LOGS/$level.verdict" 2>&1
     local status=$?
     cat "$LOGS/$level.verdict"
     [ $status -eq 0 ] && tail -n 1 "$LOGS/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 
 # ----------------------------------------------------------------------------
-# Layout
+# Partition layout, then its sign-off beside the top's layout
 # ----------------------------------------------------------------------------
+# The top reads only the partition's views, and the top's levels check reads
+# the partition's sign-off, which ends well before the top's layout.
 step partition_layout make ref_partition-gds ref_partition-views THREADS="$THREADS"
-step top_layout       make ref_builder-gds ref_builder-views THREADS="$THREADS"
+step_beside signoff_partition signoff_level ref_partition "$BESIDE_THREADS"
+step top_layout make ref_builder-gds ref_builder-views THREADS="$THREADS"
+join_steps
 
 # ----------------------------------------------------------------------------
-# Sign-off, the partition first
+# Top sign-off beside the own checks
 # ----------------------------------------------------------------------------
-step signoff_partition signoff_level ref_partition
-step signoff_top       signoff_level ref_builder
-
-# ----------------------------------------------------------------------------
-# Own checks
-# ----------------------------------------------------------------------------
-step flat_timing      make flat-timing
-step latency          make latency-netlist THREADS="$THREADS"
-step floorplan        make check-floorplan-partition check-floorplan-top THREADS="$THREADS"
+step_beside signoff_top signoff_level ref_builder "$THREADS"
+step flat_timing      make flat-timing THREADS=2
+step level_skew       make level-skew THREADS=2
+step throughput       make throughput-latency THREADS=2
+step instances        make instance-count
+step floorplan        make check-floorplan-partition check-floorplan-top THREADS=2
 step scan_partition   python3 scripts/scan_shift.py --netlist build/ref_partition/6_final.v
 step scan_top         python3 scripts/scan_shift.py --netlist build/ref_builder/6_final.v --expect-chains 4 \
                       --lef build/ref_partition/views_final/ref_partition.lef
 step slvt_partition   python3 scripts/slvt_share.py build/ref_partition/6_final.v --top ref_partition
 step slvt_top         python3 scripts/slvt_share.py build/ref_builder/6_final.v --top ref_builder
 step xprop            python3 scripts/xprop_reset.py
+join_steps
+
+# ----------------------------------------------------------------------------
+# Hand-off views from the signed-off databases
+# ----------------------------------------------------------------------------
+step handoff          make handoff THREADS="$THREADS"
+step withdrawn        make check-withdrawn-all HANDOFF=1
 
 # ----------------------------------------------------------------------------
 # Summary

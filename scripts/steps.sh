@@ -21,3 +21,38 @@ step() {
         tail -n 15 "$LOGS/$name.log" | sed 's/^/    /'
     fi
 }
+
+# ----------------------------------------------------------------------------
+# Steps beside others
+# ----------------------------------------------------------------------------
+# step_beside runs a step in the background. Its result line is kept in
+# LOGS/NAME.result, and join_steps prints and counts the results once every
+# background step has ended.
+beside=()
+
+step_beside() {
+    local name=$1
+    beside+=("$name")
+    ( passed=0; failed=0; failures=(); step "$@" > "$LOGS/$name.result" ) &
+}
+
+join_steps() {
+    wait
+    local name
+    for name in "${beside[@]}"; do
+        if [ ! -s "$LOGS/$name.result" ]; then
+            echo "FAIL $name (no result)"
+            failed=$((failed + 1))
+            failures+=("$name")
+            continue
+        fi
+        cat "$LOGS/$name.result"
+        if grep -q "^PASS $name " "$LOGS/$name.result"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    done
+    beside=()
+}
