@@ -99,9 +99,9 @@ sign-off, and medium where it would give wrong results in some operating case.
      - Macro Liberty copies without internal power and leakage, 1.2 mW a macro, bumps as
        points under each pad, drop shared 0.75% and 2.25% (spec 8).
      - R09 ``power`` and ``ir``: 22.44 mW, of which 19.20 mW for the 16 macros, drop 0.33%
-       (VDD) and 0.31% (VSS). R12: 106.9 mW, drop 0.75% and 0.90%. Estimates. Open: no run
-       models the bumps, since sign-off's IR analysis holds every M9 strap ideal along its
-       length.
+       (VDD) and 0.31% (VSS). R12: 106.9 mW, and fed at 50 um bump arrays per rail
+       (``signoff/ref_builder.bumps.toml``) a drop of 1.08% (VDD) and 1.36% (VSS), by
+       ``signoff run --only power,ir`` on the routed top of R12. Estimates.
    * - R9
      - ``trim`` changing between the sum and reference stages gave a 10-bit overflow, and a swap
        while counting forwarded a count into the wrong copy.

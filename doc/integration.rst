@@ -123,20 +123,24 @@ partition spacing, so one pattern serves all four copies. The first VDD strap on
 x = 5.76 and the first VSS strap at x = 1.92.
 
 The Reference Builder Specification (section 8) places the chip's bumps at a pitch of 50 um on
-each rail, each bump modeled as points on the M9 straps under its pad. No run has modeled the bumps
-yet. Sign-off's IR analysis holds every M9 strap at its ideal voltage along its whole length, so
-the drop along the M9 straps between the bumps is in neither figure below. The static drop
-(estimates) is listed below.
+each rail, each bump modeled as points on the M9 straps under its pad. The top's sign-off feeds
+the grid at such an array (``signoff/ref_builder.bumps.toml``, written by ``flow/top/bumps.py``
+from the routed top): 48 ``VDD`` and 35 ``VSS`` bumps, the two arrays offset by half a pitch in x
+and y, with 25 um pads and one feed point on each of the three M9 straps of the net under a pad.
+A chip whose array lies otherwise must repeat the analysis. The static drop (estimates) is listed
+below, with the top fed at the bumps and, for comparison, over every M9 strap.
 
-=========  =======================  =======================  ==============  =======
-Rail       Partition (limit 0.75%)  Top (limit 2.25%)        Sum (limit 3%)  Runs
-=========  =======================  =======================  ==============  =======
-``VDD``    0.331% (2.32 mV)         0.754% (5.28 mV)         1.085%          R09, R12
-``VSS``    0.312% (2.18 mV)         0.904% (6.33 mV)         1.216%          R09, R12
-=========  =======================  =======================  ==============  =======
+=========  =======================  ====================  ====================  ==============  =======
+Rail       Partition (limit 0.75%)  Top, at the bumps     Top, every strap      Sum at the      Runs
+                                    (limit 2.25%)         fed                   bumps (3%)
+=========  =======================  ====================  ====================  ==============  =======
+``VDD``    0.331% (2.32 mV)         1.078% (7.54 mV)      0.754% (5.28 mV)      1.409%          R09, R12
+``VSS``    0.312% (2.18 mV)         1.363% (9.54 mV)      0.904% (6.33 mV)      1.675%          R09, R12
+=========  =======================  ====================  ====================  ==============  =======
 
-The top's worst ``VDD`` point is a clock buffer in the north strip and its worst ``VSS`` point is
-``u_partition0``. The sums add two worst points that lie at different places.
+The figures at the bumps come from ``signoff run --only power,ir`` on the routed top of R12 with
+the partition of R09. Its worst ``VDD`` point lies in ``u_partition1`` and its worst ``VSS``
+point in ``u_partition0``. The sums add two worst points that lie at different places.
 
 5. Power
 ========
@@ -382,7 +386,7 @@ Gate-level simulation of the top       open, an assertion fires before the first
 LVS inside the partitions at the top   not checked, the partitions were traced to their pins  R12
 DRC                                    0 markers, on 221 of 1,102 windows (top) and 42 of     R12,
                                        208 (partition)                                        R09
-Bumps in the IR analysis               not modeled (section 4)
+Bumps in the IR analysis               50 um arrays per rail, 1.08% and 1.36% (section 4)     R12
 Timing with the chip's clock tree      not run
 =====================================  =====================================================  =====
 
