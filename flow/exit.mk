@@ -94,3 +94,14 @@ test-instance-count:
 
 .PHONY: check-withdrawn-all test-check-withdrawn-all throughput-latency test-throughput-latency
 .PHONY: instance-count test-instance-count
+
+# ----------------------------------------------------------------------------
+# Survivor mutants
+# ----------------------------------------------------------------------------
+# Each recorded survivor has a proof that it changes no output of the block,
+# beside a control change that must fail the same proof.
+mutant-proofs:
+	$(PYTHON) tests/cases/mutants/mutants.py prove --out $(EXIT_DIR)/mutants
+	$(PYTHON) tests/cases/mutants/mutants.py structure port_read_enable --out $(EXIT_DIR)/mutants
+
+.PHONY: mutant-proofs
