@@ -250,7 +250,7 @@ define run_stage
 	if [ -f $(3).py ]; then command="$(OPENROAD_PY) $(3).py"; else command="$(OPENROAD) $(3).tcl"; fi; \
 	env $($(1)_ENV) $$command > $($(1)_DIR)/logs/$(2).log 2>&1 \
 	    || (tail -40 $($(1)_DIR)/logs/$(2).log; exit 1); \
-	grep -q "^\[ERROR" $($(1)_DIR)/logs/$(2).log && { grep "^\[ERROR" $($(1)_DIR)/logs/$(2).log; exit 1; }; \
+	grep -q "^\[ERROR\|^Error: " $($(1)_DIR)/logs/$(2).log && { grep "^\[ERROR\|^Error: " $($(1)_DIR)/logs/$(2).log; exit 1; }; \
 	test -f $($(1)_DIR)/$(2).odb || { echo "$(2) of $(1) wrote no database"; exit 1; }; \
 	echo "$(2) of $(1): $$(( $$(date +%s) - start )) s"
 endef

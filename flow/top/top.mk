@@ -26,7 +26,7 @@ $(PLACED_LEF) $(PLACED_LIBS) &: $($(PARTITION)_STAMPS)/views_placed.sha
 	    echo "placed views of $(PARTITION) at $$corner, log $$log"; \
 	    env $($(PARTITION)_ENV) CORNERS=$$corner VIEWS=$(PLACED_VIEWS) $(OPENROAD) flow/top/partition_views.tcl \
 	        > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
-	    ! grep "^\[ERROR" $$log || exit 1; \
+	    ! grep "^\[ERROR\|^Error: " $$log || exit 1; \
 	    test -s $(PLACED_VIEWS)/$(PARTITION)_$$corner.lib || { echo "views: no model at $$corner"; exit 1; }; \
 	    cat $($(PARTITION)_DIR)/reports/views_placed_$$corner.txt; \
 	done
@@ -58,7 +58,7 @@ define top_stage
 	@start=$$(date +%s); \
 	if [ -f $(2).py ]; then command="$(OPENROAD_PY) $(2).py"; else command="$(OPENROAD) $(2).tcl"; fi; \
 	env $(TOP_ENV) $(3) $$command > $(TOP_LOGS)/$(1).log 2>&1 || { tail -40 $(TOP_LOGS)/$(1).log; exit 1; }; \
-	! grep "^\[ERROR" $(TOP_LOGS)/$(1).log || exit 1; \
+	! grep "^\[ERROR\|^Error: " $(TOP_LOGS)/$(1).log || exit 1; \
 	test -f $(TOP_BUILD)/$(1).odb || { echo "$(1) of $(TOP) wrote no database"; exit 1; }; \
 	echo "$(1) of $(TOP): $$(( $$(date +%s) - start )) s"
 endef
@@ -225,7 +225,7 @@ $(TOP_VIEWS)/$(TOP).lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/$(TOP)_$(corner).
 	    echo "views of $(TOP) at $$corner, log $$log"; \
 	    env $(TOP_ENV) CORNERS=$$corner VIEWS=$(TOP_VIEWS) $(OPENROAD) flow/views.tcl > $$log 2>&1 \
 	        || { tail -30 $$log; exit 1; }; \
-	    ! grep "^\[ERROR" $$log || exit 1; \
+	    ! grep "^\[ERROR\|^Error: " $$log || exit 1; \
 	    test -s $(TOP_VIEWS)/$(TOP)_$$corner.lib || { echo "views: no model at $$corner"; exit 1; }; \
 	    cat $(TOP_REPORTS)/views_final_$$corner.txt; \
 	done
