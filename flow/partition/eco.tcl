@@ -37,6 +37,11 @@ set eco_modes [expr {[info exists ::env(ECO_MODES)] ? $::env(ECO_MODES) : "func 
 # a NOR2x1 drove 60 um of detoured wire in the north strip.
 set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "1"}]
 
+# Wide clock leaves split on the routed top (ECO_SPLIT_LEAVES = 1), for a
+# database whose tree was built before the clock tree stage split them.
+set eco_split [expr {[info exists ::env(ECO_SPLIT_LEAVES)] && $::env(ECO_SPLIT_LEAVES) eq "1"}]
+set split_nets {}
+
 # ----------------------------------------------------------------------------
 # Extracted timing of both modes
 # ----------------------------------------------------------------------------
@@ -210,7 +215,7 @@ set violations "no route"
 proc slew_left {label} {
     return [expr {$::eco_slew && [dict get $::slew_misses $label] > 0}]
 }
-while {([llength $misses] || [slew_left $label]) && $round < 3} {
+while {([llength $misses] || [slew_left $label] || ($eco_split && $round == 0)) && $round < 3} {
     incr round
     set masters {}
     foreach inst [$block getInsts] {
@@ -228,6 +233,10 @@ while {([llength $misses] || [slew_left $label]) && $round < 3} {
     # the second round on, every endpoint that extraction leaves under the
     # margin gets the buffer instead.
     global_route -start_incremental
+    if {$eco_split && $round == 1} {
+        source flow/top/clock_leaves.tcl
+        set split_nets [split_wide_leaves $block [expr {80 * [$block getDbUnitsPerMicron]}]]
+    }
     if {[slew_left $label]} {
         repair_design -slew_margin 10 -verbose
         puts "eco: round $round slew repair, [sta::max_slew_violation_count] pins over left in the estimate"
@@ -283,6 +292,10 @@ while {([llength $misses] || [slew_left $label]) && $round < 3} {
             dict set touched [$net getName] $net
         }
     }
+    foreach net $split_nets {
+        dict set touched [$net getName] $net
+    }
+    set split_nets {}
     destroy_wires [dict values $touched]
     puts "eco: round $round takes up the wires of [dict size $touched] nets"
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt

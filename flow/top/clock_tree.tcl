@@ -4,6 +4,7 @@
 source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/clock_wires.tcl
+source flow/top/clock_leaves.tcl
 source flow/partition/reports.tcl
 read_db $results/4_place.odb
 apply_settings
@@ -228,116 +229,8 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -clk_nets $
 # ----------------------------------------------------------------------------
 # Wide leaves
 # ----------------------------------------------------------------------------
-# The builder's sink clusters in the north strip span up to 125 um (half
-# perimeter of a leaf's flops and buffer), and a bound on their diameter or
-# size (-sink_clustering_max_diameter 30, -sink_clustering_size 10) left
-# leaves of 110 to 130 um. The widest, 13 flops on 214 um of wire, reached
-# 147 ps of clock slew at TT against 60 ps in run R12. A leaf wider than
-# 80 um is split in two by location, and the group farther from its buffer
-# gets a buffer of its own on the same input net.
-proc leaf_flops {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match SDF* $master] || [string match DFF* $master]} {
-            lappend pins $iterm
-        }
-    }
-    return $pins
-}
-
-proc half_perimeter {points} {
-    set xs {}
-    set ys {}
-    foreach point $points {
-        lappend xs [lindex $point 0]
-        lappend ys [lindex $point 1]
-    }
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-# Two groups by location: seeded with the two pins farthest apart, then
-# ten rounds of nearest-centre assignment.
-proc split_two {points} {
-    set best -1
-    foreach a $points {
-        foreach b $points {
-            set d [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-            if {$d > $best} {
-                set best $d
-                set centres [list $a $b]
-            }
-        }
-    }
-    for {set round 0} {$round < 10} {incr round} {
-        set groups {{} {}}
-        set index 0
-        foreach point $points {
-            set distances {}
-            foreach centre $centres {
-                lappend distances [expr {abs([lindex $point 0] - [lindex $centre 0]) +
-                                         abs([lindex $point 1] - [lindex $centre 1])}]
-            }
-            set side [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
-            lset groups $side [concat [lindex $groups $side] $index]
-            incr index
-        }
-        set centres {}
-        foreach group $groups {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach index $group {
-                set sum_x [expr {$sum_x + [lindex $points $index 0]}]
-                set sum_y [expr {$sum_y + [lindex $points $index 1]}]
-            }
-            set count [expr {max(1, [llength $group])}]
-            lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        }
-    }
-    return [list $groups $centres]
-}
-
-set leaf_limit [expr {80 * $micron}]
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    if {![string match BUF* [[$leaf getMaster] getName]]} continue
-    set pins [leaf_flops $net]
-    if {[llength $pins] < 2} continue
-    set points {}
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] found x y
-        lappend points [list $x $y]
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set width [half_perimeter [concat $points [list [list $driver_x $driver_y]]]]
-    if {$width <= $leaf_limit} continue
-    lassign [split_two $points] groups centres
-    set far [expr {abs([lindex $centres 0 0] - $driver_x) + abs([lindex $centres 0 1] - $driver_y) >
-                   abs([lindex $centres 1 0] - $driver_x) + abs([lindex $centres 1 1] - $driver_y) ? 0 : 1}]
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split]
-    set output [odb::dbNet_create $block clknet_split_$split]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $output
-    foreach index [lindex $groups $far] {
-        set iterm [lindex $pins $index]
-        $iterm disconnect
-        $iterm connect $output
-    }
-    lassign [lindex $centres $far] x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "clock tree: leaf %s (%d flops, %.1f um) split, %d flops to %s" [$net getName] \
-        [llength $pins] [expr {$width / double($micron)}] [llength [lindex $groups $far]] [$buffer getName]]
-    incr split
-}
-puts "clock tree: $split leaves wider than [expr {$leaf_limit / $micron}] um split"
+# Leaves wider than 80 um are split in two (clock_leaves.tcl).
+split_wide_leaves $block [expr {80 * $micron}]
 
 # The builder's latency balancing puts a chain of about 25 delay buffers
 # ahead of the clock gates, which clocked aclk 700 ps after clk. The chains
