@@ -41,6 +41,15 @@ puts "port buffers: [llength $scan_buffers] buffers on scan ports taken out"
 # The top's cells cover a small share of its rows, so a moderate target
 # density keeps each register group near the pins and partition edge it serves.
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+# Routability-driven, with global route's layer adjustments. The histogram
+# logic between the north strip's register files left global route 6,400
+# overflows before its extra iterations. Timing-driven alone, a tree with
+# three more buffers (run R14) then took 29 iterations, and one net went
+# 460 um round through a channel between partitions: setup -1,523 ps at SS.
+# Routability-driven, the same flow took 22 and reached +12.2 ps after
+# repair, on 204,157 um of wire (R12: 203,853 um).
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3-$::env(TOP_LAYER) 0.10
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 
 save_stage 4_1_global
