@@ -207,10 +207,15 @@ The slew miss lies on one leaf in the north strip (``clknet_leaf_44_clk_north``)
 ``signoff/pending``.
 
 The Liberty views carry the clock insertion in their arcs, so they are referred to the ``clk``
-pin. Their worst values for the ``clk`` ports are listed below (R12, ``func``). The views hold no
-arcs for the 109 AXI4-Lite ports, whose registers run on the internal ``aclk``, so the chip must
-time those ports by their budgets in section 8. The reserved ``fs_side[31:28]``, which are not
-read, and the constant ``scan_en`` have no arcs either.
+pin. Their worst values for the ``clk`` ports are listed below (R12, ``func``). The views that the
+flow writes for the top's own use hold no arcs for the 109 AXI4-Lite ports, whose registers run on
+the internal ``aclk``. The hand-off views of ``make handoff`` carry them: their sessions read the
+AXI budgets against ``clk``, which reaches the AXI registers through the divider's gate, since
+``write_timing_model`` cannot relate arcs to a clock that starts inside the block. Every ``aclk``
+edge is a ``clk`` edge, so the arc values are unchanged, and the chip's constraints must give these
+paths two ``clk`` cycles, as ``aclk`` does. The reserved ``fs_side[31:28]``, which are not read, the
+unread byte offset ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, and the constant ``scan_en``
+have no arcs.
 
 ===============================  =================  =================  ===================
 Ports                            Setup SS / FF      Hold SS / FF       Clock to output

@@ -24,6 +24,7 @@ R09    ref_partition  sign-off      +121.2    0         +8.0       0         0  
 R10    ref_builder    sign-off      +56.0     0         -20.0      0         0      82,689      55fa08b  r10_top_signoff.rst
 R11    both           make signoff  +121.2    0         -116.2     0         0      n/a         9135704  r11_make_signoff.rst
 R12    ref_builder    sign-off      +56.1     0         +5.6       0         0      82,695      abd34b6  r12_top_shift_eco.rst
+R13    ref_partition  sign-off      +62.7     0         +8.3       0         0      10,393      988165a  r13_partition_rtl.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.

@@ -21,15 +21,15 @@ ref_partition,bench_latency_cycles,17
 ref_partition,bench_positions_per_cycle_per_lane,4
 ref_partition,bench_stream_end_ns,2028
 ref_partition,bench_stream_start_ns,195
-ref_partition,cell_area_um2,4606.14
+ref_partition,cell_area_um2,4614.4
 ref_partition,core_area_um2,19483.5
 ref_partition,die_area_um2,19483.5
 ref_partition,excepted_endpoints,0
 ref_partition,exceptions,2
-ref_partition,hold_slack_ns,-0.00039
+ref_partition,hold_slack_ns,0.008347
 ref_partition,period_ns,1
-ref_partition,power_mw,22.4382
-ref_partition,setup_slack_ns,0.121209
-ref_partition,synth_cells,30778
-ref_partition,timed_endpoints,17488
-ref_partition,wire_length_um,232226
+ref_partition,power_mw,22.3808
+ref_partition,setup_slack_ns,0.06269
+ref_partition,synth_cells,30883
+ref_partition,timed_endpoints,17476
+ref_partition,wire_length_um,230237
