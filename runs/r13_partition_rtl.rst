@@ -51,21 +51,21 @@ Sign-off
 ``SIGNOFF PASS ref_partition: 28 passed``; frozen, antenna, rebuilt, levels, faults and record
 have nothing to judge. Slack in ps, the other figures as given:
 
-======================  =======================  =======================
-Item                    R09                      R13
-======================  =======================  =======================
-RTL registers           394 differ               pass (3,629 of 3,722 proved)
+======================  ========================  =============================
+Item                    R09                       R13
+======================  ========================  =============================
+RTL registers           394 differ                pass (3,629 of 3,722 proved)
 Setup WNS SS / TT / FF  +121.2 / +294.2 / +350.6  +62.7 / +276.1 / +332.0
-Hold WNS SS / TT / FF   +17.1 / +13.9 / +8.0     +14.1 / +11.4 / +8.3
-Port skew SS / TT / FF  31.9 / 23.6 / 19.8       49.5 / 38.6 / 33.6 (limit 50)
-Clock slew at TT        39.1                     49.5 (limit 60)
-Slew at SS              within 0.32 ns           0.282 ns worst
-Static drop VDD / VSS   0.331% / 0.312%          0.390% / 0.320% (limit 0.75%)
-Power at TT             22.44 mW                 22.38 mW
-DRC, LVS                0 markers, 7 of 7        0 markers, 7 of 7
-Gate-level simulation   pass                     18 of 18, four start states
-Mutants, all / control  96.7% / 90%              96.7% / 90%
-======================  =======================  =======================
+Hold WNS SS / TT / FF   +17.1 / +13.9 / +8.0      +14.1 / +11.4 / +8.3
+Port skew SS / TT / FF  31.9 / 23.6 / 19.8        49.5 / 38.6 / 33.6 (limit 50)
+Clock slew at TT        39.1                      49.5 (limit 60)
+Slew at SS              within 0.32 ns            0.282 ns worst
+Static drop VDD / VSS   0.331% / 0.312%           0.390% / 0.320% (limit 0.75%)
+Power at TT             22.44 mW                  22.38 mW
+DRC, LVS                0 markers, 7 of 7         0 markers, 7 of 7
+Gate-level simulation   pass                      18 of 18, four start states
+Mutants, all / control  96.7% / 90%               96.7% / 90%
+======================  ========================  =============================
 
 Power, drop and slack are estimates, since they rest on the macros' typical-only views.
 
