@@ -19,7 +19,10 @@ sign-off items that gave its reason.
 The last column names a test or run that has passed and shows the fix. R09 is the sign-off run of
 the routed partition and R12 that of the routed top, each with the check or bench test that shows
 it. CI is ``make ci`` at commit abd34b6, in which all 16 steps passed. These are the runs of the
-current layouts, and all of them were made before the RTL change of R19, whose own run is pending.
+current layouts. R13 is the sign-off run of the partition rebuilt on the RTL change of R19. The
+top's bench and gate-level checks were run again with that RTL on the netlists of R12
+(``signoff run signoff/ref_builder.toml --only bench,gatesim``, named "R12 netlists, RTL of
+e8c2a44" below).
 Where no passing test or run shows part of a fix, the row says so under "open".
 
 2. Findings
@@ -43,8 +46,8 @@ sign-off, and medium where it would give wrong results in some operating case.
      - high
      - ``axi_phase`` is high in the core cycle that starts at each controller edge (spec 5.1).
      - R12 ``bench``, nine tests, which fail on any AXI output change away from a controller
-       edge. R12 ``slack`` and ``clocks``, the AXI ports on ``aclk`` at SS, TT and FF. Open: the
-       top's gate-level runs (R12 ``gatesim``, see R19).
+       edge. R12 ``slack`` and ``clocks``, the AXI ports on ``aclk`` at SS, TT and FF. ``gatesim``
+       on the R12 netlists, RTL of e8c2a44: 18 of 18 runs, four start states.
    * - R2
      - Deviation and square with a carry-propagate add needed about 1,190 ps at SS against
        970 ps available.
@@ -59,17 +62,18 @@ sign-off, and medium where it would give wrong results in some operating case.
      - L is defined in edges and numbered edge by edge, L = 17 (spec 3).
      - R12 ``bench`` and ``goals``, L = 17 in every tile of the nine tests (RTL). R09
        ``gatesim``, the partition's synthesized and final netlists in the RTL top.
-       ``make latency-netlist``, L = 17 on both synthesized netlists (R11). Open: the top's
-       netlists (R12 ``gatesim``, see R19).
+       ``make throughput-latency``: L = 17 and 4 positions a cycle a lane on the RTL, the
+       synthesized and the final netlists of R12 and R09, the partition netlist in all four
+       copies.
    * - R4
      - A read-side rotation could never change an output, since the lanes are symmetric in their
        inputs, so its cells served no function.
      - medium
      - No read-side rotation. The lane input order is free (spec 2.4).
-     - ``make compare``, random die data against the model, ``LANES`` 4 and 3 (CI). Open: the
-       mutant runs pass their bars (R09 96.7%, R12 93.3%) but leave survivors beside the read
-       path, in the read counter and read enable of ``tile_control`` (R09) and at a bank macro's
-       clock pin (R12).
+     - ``make compare``, random die data against the model, ``LANES`` 4 and 3 (CI). The mutant
+       runs pass their bars (R13 96.7%, R12 93.3%), and ``make mutant-proofs`` proves that each
+       survivor beside the read path (the read counter and idle reads of ``tile_control``, a
+       bank macro's inverted clock in zero-delay simulation) changes no output of the block.
    * - R5
      - A region code per tile put 128 counts in the wrong histogram when the region changed
        inside a tile.
@@ -84,8 +88,8 @@ sign-off, and medium where it would give wrong results in some operating case.
      - D fixed at 1, stages only before the macro write or after the macro read (spec 3).
      - R12 ``bench``, the ``ref_bank`` assertion that no macro is read and written in one cycle,
        in every test, and ``test=streaming``, back-to-back tiles around the buffer switch. R09
-       ``gatesim``, the partition's netlists from four start states. Open: the top's gate-level
-       runs (R12 ``gatesim``, see R19).
+       ``gatesim``, the partition's netlists from four start states, and R13 ``gatesim``.
+       ``gatesim`` on the R12 netlists, RTL of e8c2a44: 18 of 18 runs.
    * - R7
      - Partition origins and macro rows off the routing lattice put pins off the top's tracks.
      - medium
@@ -118,8 +122,8 @@ sign-off, and medium where it would give wrong results in some operating case.
        with SLVERR and lasts at least two ``aclk`` cycles (spec 5.2).
      - R12 ``bench``, ``test=resets`` and ``test=reset_sweep``, each reset alone and both in
        each cycle of a transfer. R09 ``gatesim`` from four start states.
-       ``scripts/xprop_reset.py`` (CI). Open: a random start at the top's netlists (R12
-       ``gatesim``, see R19).
+       ``scripts/xprop_reset.py`` (CI). ``gatesim`` on the R12 netlists, RTL of e8c2a44, from
+       seeds 1, 2, 3 and all ones.
    * - R11
      - A tile cut short made the next tile rewrite a buffer still being read, and a reset released
        in mid tile shifted every later tile.
@@ -181,9 +185,11 @@ sign-off, and medium where it would give wrong results in some operating case.
        ``lane_valid`` are one register each for all four lanes (``VALIDS`` = 1), and one a lane
        at three lanes. The constant low bits of ``read_base`` and ``gather_base`` are not
        registered. Both assertions are armed by the first reset.
-     - Pending: a partition sign-off run.
+     - R13: ``SIGNOFF PASS``, the RTL comparison included (3,629 of 3,722 registers proved,
+       93 compare points on 20,000 random cycles). ``gatesim`` on the R12 netlists, RTL of
+       e8c2a44: 18 of 18 runs from four start states.
 
-The rows with an open part are R1, R3, R4, R6, R8, R10 and R18 (as R6). R19 is pending its run.
+No row has an open part.
 
 3. Top IR Load
 ==============
