@@ -112,7 +112,9 @@ Check                           Result
                                 synthesized and the final netlists
 ``make instance-count``         131,857 logic cells, 192,341 placed without fill
 scan shift                      pass on both final netlists (top: 4 chains of 616 and 617)
-``make check-withdrawn-all``    pass on 12 inputs
+``make check-withdrawn-all``    pass on 12 inputs, and on 23 with the hand-off (``HANDOFF=1``)
+``make handoff``                13 files in 367 s; abstract, Liberty at SS / TT / FF, pin order,
+                                GDS and manifest read back and pass
 ==============================  ================================================================
 
 What is left
