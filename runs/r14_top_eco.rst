@@ -70,7 +70,9 @@ Sign-off
 ran at commit 792f6f5 plus the pending rows of this run, on all checks, in 40 minutes: ``SIGNOFF
 FAIL ref_builder: 28 passed; failed: clocks``. The one failing item is port skew at FF, whose
 pending row was written while the run went on, after the check had been judged. The gate-level
-simulation, the partition's levels check, clock slew and pin slew pass. Slack in ps:
+simulation, the partition's levels check, clock slew and pin slew pass. The same command at
+-j 12 with the row in place, at 749176b, gave ``SIGNOFF OPEN ref_builder: 28 passed; open:
+clocks`` in 27 minutes, with the same figures. Slack in ps:
 
 ===========================  =========================  =========================
 Item                         R12                        R14
