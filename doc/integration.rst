@@ -15,9 +15,10 @@ in the Reference Builder Interface.
 
 The block is not signed off. Every figure below names its run. R09 is the routed partition and R12
 the routed top, and most figures are read from their sign-off reports. Both runs were built
-before the RTL change entered as R19 in the Reference Builder Review. That change removes a few
-partition registers, so the partition's register count and chain lengths will change slightly at
-its next build. Timing figures rest on the macros' typical-only timing views, and power and IR
+before the RTL change entered as R19 in the Reference Builder Review. The later runs R13 (the
+partition rebuilt on that change, ``SIGNOFF PASS``) and R14 (the top of R12 with ECO sessions,
+``SIGNOFF OPEN`` on port skew at FF) are given where their figures differ, in the clock and
+boundary tables. Timing figures rest on the macros' typical-only timing views, and power and IR
 figures on the macros' placeholder power views, so all of them are estimates.
 
 1. Outline
@@ -197,14 +198,15 @@ The clock tree's figures are listed below (R12, estimates).
 =====================================  ==========================  ==========  ========
 Item                                   SS / TT / FF                Limit       Result
 =====================================  ==========================  ==========  ========
-Port skew, ``clk``, ``func``           33.1 / 29.0 / 35.2 ps       50 ps       pass
-Port skew, ``aclk``, ``func``          8.2 / 6.7 / 6.0 ps          100 ps      pass
-Port skew, ``clk``, ``shift``          53.4 / 43.9 / 38.3 ps       500 ps      pass
-Clock slew at TT                       147 ps on 13 pins           60 ps       open
+Port skew, ``clk``, ``func``           36.5 / 46.4 / 52.7 ps       50 ps       open
+Port skew, ``aclk``, ``func``          8.4 / 6.9 / 6.2 ps          100 ps      pass
+Port skew, ``clk``, ``shift``          51.2 / 44.8 / 51.3 ps       500 ps      pass
+Clock slew at TT                       47.7 ps                     60 ps       pass
 =====================================  ==========================  ==========  ========
 
-The slew miss lies on one leaf in the north strip (``clknet_leaf_44_clk_north``) and stands in
-``signoff/pending``.
+The table gives R14. The port skew miss at FF lies on ``u_output/det_valid``, whose leaf buffer's
+input net the ECO of R14 rerouted, and stands in ``signoff/pending``. In R12 port skew was 33.1 /
+29.0 / 35.2 ps, and clock slew 147 ps on 13 pins of one north-strip leaf, which R14 split.
 
 The Liberty views carry the clock insertion in their arcs, so they are referred to the ``clk``
 pin. Their worst values for the ``clk`` ports are listed below (R12, ``func``). The views that the
@@ -381,13 +383,13 @@ Port skew at the top's port registers  pass (section 6)                         
 Partition port budgets and port skew   pass, skew 31.9 / 23.6 / 19.8 ps at SS / TT / FF       R09
 A buffer at every port                 pass at both levels                                    R09,
                                                                                               R12
-Slew at SS                             11 pins over 0.32 ns, open                             R12
-Flat timing of the top with four       setup and hold met between registers at SS and FF in   R12,
-partition netlists and their SPEF      both modes, port paths short of hold by 6.0 ps (func,  R09
-                                       SS), 1.3 ps (func, FF), 5.8 ps (shift, SS) and
-                                       3.7 ps (shift, FF)
-Clock skew between the levels          not measured
-Gate-level simulation of the top       open, an assertion fires before the first reset        R12
+Slew at SS                             0.287 ns worst, pass                                   R14
+Flat timing of the top with four       pass at SS and FF in both modes, ports counted from    R14,
+partition netlists and their SPEF      the top's own registers: hold +5.0 ps, paths across    R13
+                                       the levels +17.9 ps or more (``make flat-timing``)
+Clock skew between the levels          each copy's mean arrival within 21.9 ps of the top's   R14,
+                                       (``make level-skew``)                                  R13
+Gate-level simulation of the top       pass, 18 of 18 runs from four start states             R14
 LVS inside the partitions at the top   not checked, the partitions were traced to their pins  R12
 DRC                                    0 markers, on 221 of 1,102 windows (top) and 42 of     R12,
                                        208 (partition)                                        R09
