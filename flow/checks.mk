@@ -172,6 +172,6 @@ test-latency-netlist: $(BUILD)/$(TOP)/1_synth.v $(BUILD)/$(PARTITION)/1_synth.v
 # Both levels to GDS and views, the signoff command on each and the own
 # checks. Only SIGNOFF PASS passes a level.
 signoff:
-	THREADS=$(THREADS) bash scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) bash scripts/signoff.sh
 
 .PHONY: signoff

@@ -10,6 +10,9 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 BESIDE_THREADS=${BESIDE_THREADS:-6}
+# RECORD=1 renews runs/signoff.csv from this run (signoff run --record), as
+# after a change that moves the main figures. CI cannot record.
+RECORD=${RECORD:-0}
 LOGS=build/signoff_run
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.result
@@ -19,7 +22,9 @@ begin=$(date +%s)
 # Only SIGNOFF PASS passes. The verdict line is kept for the summary.
 signoff_level() {
     local level=$1 jobs=$2
-    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" > "$LOGS/$level.verdict" 2>&1
+    local record=()
+    [ "$RECORD" = 1 ] && record=(--record)
+    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" "${record[@]}" > "$LOGS/$level.verdict" 2>&1
     local status=$?
     cat "$LOGS/$level.verdict"
     [ $status -eq 0 ] && tail -n 1 "$LOGS/$level.verdict" | grep -q "^SIGNOFF PASS"
