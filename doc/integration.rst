@@ -337,9 +337,9 @@ length delivers the shifted pattern inverted at its ``scan_out``. The chains hol
 
 In ``shift`` the top signed off setup at +5.39 ns (SS) and hold at +5.6 ps (FF) (R12). The scan
 shift simulation (``scripts/scan_shift.py``) passed through all four top chains of the final
-netlist of R10 with 0 wrong bits, and passed on the partition's placed netlist in CI at commit
-abd34b6. It has not been run on the netlist of R12, whose ECO added hold buffers in ``shift``. No
-test patterns have been generated, and fault coverage is not measured.
+netlist of R14 and through the eight chains of the partition's final netlist of R13, with 0 wrong
+bits, and ``make signoff`` runs it on both final netlists. No test patterns have been generated,
+and fault coverage is not measured.
 
 10. Latency
 ===========
@@ -363,10 +363,10 @@ without a gap, so a tile's output ends at every 256th valid cycle. A tile that b
 order (Reference Builder Specification, section 2.2) gives no output and is counted in ``ERRORS``,
 so the detector must not expect an output for it.
 
-L = 17 was measured on the RTL in every tile of the nine bench tests (R12), on the partition's
-synthesized and final netlists inside the RTL top (R09 gate-level simulation), and on the
-synthesized netlists of both levels (``make latency-netlist``, R11). It has not been measured on
-the top's final netlist, whose gate-level simulation is open (R12).
+L = 17 was measured on the RTL in every tile of the nine bench tests (R12), and with 4.000
+positions a cycle a lane on the RTL, the synthesized netlists and the final netlists of both
+levels, the four partition copies included (``make throughput-latency``, R14 with R13). The
+top's gate-level simulation passes 18 of 18 runs from four start states (R14).
 
 11. Checks at the Boundary
 ==========================
@@ -400,15 +400,19 @@ Timing with the chip's clock tree      not run
 The top's sign-off reads each partition through its Liberty view and abstract. It therefore checks
 the ports' budgets against the mean arrival of the top's own registers and leaves the partitions'
 registers out. Flat timing (``make flat-timing``) reads both levels' final netlists, with the
-partition's SPEF under each copy, and counts the ports from a mean that includes the partitions'
-registers, which is why its port hold figures miss by up to 6.0 ps where the sign-off's pass.
+partition's SPEF under each copy, and times the paths inside the copies and across the levels,
+which the top's sign-off does not see. In R12 it counted the ports from a mean that included the
+partitions' registers, and its port hold figures then missed by up to 6.0 ps where the sign-off's
+passed; since R14 it counts them from the top's own registers.
 
-The flat timing script judges its inputs and not its slack. It fails when a file is missing, the
-design does not link, a copy is linked as a leaf cell, a cell has no timing view, more than five
-driven nets lack parasitics, a report section is empty or a slack figure is not a number. Negative
-slack does not fail it, and the port misses above did not. A script that measures clock skew
-across the levels, between the partitions' registers and the top's, is being added. It has no
-result yet.
+The flat timing script fails on any negative setup or hold slack at SS or FF in either mode, and
+also when a file is missing, the design does not link, a copy is linked as a leaf cell, a cell has
+no timing view, more than five driven nets lack parasitics, a report section is empty or a slack
+figure is not a number. Its port delays count from the mean arrival of the top's own registers,
+as the top's sign-off counts them. ``make level-skew`` reads the clock sinks of the flat sessions
+and fails when a level's port registers lie more than the port window (50 ps in ``func``) from
+their level's mean, or a copy's mean lies more than that from the top's. Both fail on the bad
+inputs under ``tests/cases``.
 
 The macros are black boxes in DRC and LVS, taken as their LEF pins. The ``levels`` check of the top
-stays open while the partition's own sign-off is open on its RTL comparison (R09).
+passes on the partition's ``SIGNOFF PASS`` (R13).
