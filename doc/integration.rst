@@ -17,8 +17,9 @@ The block is not signed off. Every figure below names its run. R09 is the routed
 the routed top, and most figures are read from their sign-off reports. Both runs were built
 before the RTL change entered as R19 in the Reference Builder Review. The later runs R13 (the
 partition rebuilt on that change, ``SIGNOFF PASS``) and R14 (the top of R12 with ECO sessions,
-``SIGNOFF OPEN`` on port skew at FF) are given where their figures differ, in the clock and
-boundary tables. Timing figures rest on the macros' typical-only timing views, and power and IR
+``SIGNOFF OPEN`` on port skew at FF) are given where their figures differ, in the boundary
+table, and the release run R15 (both levels rebuilt by ``make signoff``, the partition ``SIGNOFF
+PASS``, the top ``SIGNOFF FAIL`` on clock slew at TT and port skew at SS) in the clock table. Timing figures rest on the macros' typical-only timing views, and power and IR
 figures on the macros' placeholder power views, so all of them are estimates.
 
 1. Outline
@@ -198,15 +199,17 @@ The clock tree's figures are listed below (R12, estimates).
 =====================================  ==========================  ==========  ========
 Item                                   SS / TT / FF                Limit       Result
 =====================================  ==========================  ==========  ========
-Port skew, ``clk``, ``func``           36.5 / 46.4 / 52.7 ps       50 ps       open
-Port skew, ``aclk``, ``func``          8.4 / 6.9 / 6.2 ps          100 ps      pass
-Port skew, ``clk``, ``shift``          51.2 / 44.8 / 51.3 ps       500 ps      pass
-Clock slew at TT                       47.7 ps                     60 ps       pass
+Port skew, ``clk``, ``func``           53.6 / 28.4 / 13.4 ps       50 ps       open
+Port skew, ``aclk``, ``func``          9.4 / 8.5 / 8.3 ps          100 ps      pass
+Port skew, ``clk``, ``shift``          52.1 / 40.2 / 33.6 ps       500 ps      pass
+Clock slew at TT                       71.8 ps                     60 ps       open
 =====================================  ==========================  ==========  ========
 
-The table gives R14. The port skew miss at FF lies on ``u_output/det_valid``, whose leaf buffer's
-input net the ECO of R14 rerouted, and stands in ``signoff/pending``. In R12 port skew was 33.1 /
-29.0 / 35.2 ps, and clock slew 147 ps on 13 pins of one north-strip leaf, which R14 split.
+The table gives the release run R15. The port skew miss at SS lies on ``u_input/beat_data[113]``
+in the west column. The clock slew miss lies on 16 pins of one east-column net of the tree's third
+level, ``clknet_3_4_0_clk_east``, whose BUFx12 drives 18 flops over 58 um. Both stand in
+``signoff/pending``. In R14 port skew was 36.5 / 46.4 / 52.7 ps and clock slew 47.7 ps; in R12
+clock slew was 147 ps on 13 pins of one north-strip leaf.
 
 The Liberty views carry the clock insertion in their arcs, so they are referred to the ``clk``
 pin. Their worst values for the ``clk`` ports are listed below (R12, ``func``). The views that the

@@ -26,7 +26,9 @@ R11    both           make signoff  +121.2    0         -116.2     0         0  
 R12    ref_builder    sign-off      +56.1     0         +5.6       0         0      82,695      abd34b6  r12_top_shift_eco.rst
 R13    ref_partition  sign-off      +62.7     0         +8.3       0         0      10,393      988165a  r13_partition_rtl.rst
 R14    ref_builder    sign-off      +32.4     0         +5.0       0         0      82,483      792f6f5  r14_top_eco.rst
+R15    both           make signoff  +5.8      0         +5.0       0         0      82,493      42ab2cf  r15_release.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
 R11 gives the partition's figures for WNS and the top's for hold; its record lists both levels.
+R15 is release 1.0 and gives the top's figures; its partition repeats R13.
