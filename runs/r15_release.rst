@@ -105,7 +105,9 @@ R14's tree, built on another placement, had no such net. The row stands in ``sig
 
 Port skew at SS, 53.6 ps against 50 ps at ``u_input/beat_data[113]`` in the west column, whose
 clock arrives at 565.6 ps against a mean of 511.9 ps (105 of 1,473 port registers over, as the
-sign-off counts them). At TT and FF the same registers pass (28.4 and 13.4 ps). The row stands in
+sign-off counts them). At TT and FF the same registers pass (28.4 and 13.4 ps). Its leaf net
+``clknet_leaf_18_clk_west_0`` (BUFx12) drives 12 flops over 30 um at the column's south end, so
+the leaf is narrow; where along the tree the 54 ps arise was not traced. The row stands in
 ``signoff/pending``.
 
 Neither miss was repaired in this run. Both lie in the clock tree of the top's columns, where the
