@@ -8,8 +8,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Thread counts are pinned, since the router's result depends on them. The
+# partition's layout keeps 8, with which its releases have repeated exactly.
+# The top's layout and sign-off take 12, and the partition's sign-off 3
+# beside them, on a machine of 15 cores.
 THREADS=${THREADS:-8}
-BESIDE_THREADS=${BESIDE_THREADS:-6}
+TOP_THREADS=${TOP_THREADS:-12}
+BESIDE_THREADS=${BESIDE_THREADS:-3}
 # RECORD=1 renews runs/signoff.csv from this run (signoff run --record), as
 # after a change that moves the main figures. CI cannot record.
 RECORD=${RECORD:-0}
@@ -37,13 +42,13 @@ signoff_level() {
 # the partition's sign-off, which ends well before the top's layout.
 step partition_layout make ref_partition-gds ref_partition-views THREADS="$THREADS"
 step_beside signoff_partition signoff_level ref_partition "$BESIDE_THREADS"
-step top_layout make ref_builder-gds ref_builder-views THREADS="$THREADS"
+step top_layout make ref_builder-gds ref_builder-views THREADS="$TOP_THREADS"
 join_steps
 
 # ----------------------------------------------------------------------------
 # Top sign-off beside the own checks
 # ----------------------------------------------------------------------------
-step_beside signoff_top signoff_level ref_builder "$THREADS"
+step_beside signoff_top signoff_level ref_builder "$TOP_THREADS"
 step flat_timing      make flat-timing THREADS=2
 step level_skew       make level-skew THREADS=2
 step throughput       make throughput-latency THREADS=2
@@ -61,7 +66,7 @@ join_steps
 # ----------------------------------------------------------------------------
 # Hand-off views from the signed-off databases
 # ----------------------------------------------------------------------------
-step handoff          make handoff THREADS="$THREADS"
+step handoff          make handoff THREADS="$TOP_THREADS"
 step withdrawn        make check-withdrawn-all HANDOFF=1
 
 # ----------------------------------------------------------------------------

@@ -341,6 +341,23 @@ read_constraints func
 estimate_with_channel -placement
 
 # ----------------------------------------------------------------------------
+# Clock slew at the flops
+# ----------------------------------------------------------------------------
+# Sign-off holds the flops' clock slew to 60 ps at TT on the routed top. In
+# run R15 it read 71.8 ps on a third-level east-column net that drove 18
+# flops over 60 um, and the routed database gave 79 ps on a north-strip net
+# of 16 flops over 123 um, left after one split at 80 um. Over R15's 205 nets
+# to flops, this stage's placement estimate at SS came within 8 ps of the
+# routed slew at TT wherever the net was narrower than 60 um, and up to 13 ps
+# under it on wider ones. Every net to flops, at any level, whose flops see
+# more than 45 ps at SS in the estimate or that spans more than 60 um is
+# split (clock_leaves.tcl), in up to three rounds, before the branches are
+# balanced.
+set flop_width_limit [expr {60 * $micron}]
+set flop_slew_limit  45.0
+split_slow_leaves $block $flop_width_limit $flop_slew_limit 3
+
+# ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
 proc pin_arrival {pin corner} {
@@ -442,17 +459,62 @@ proc add_delay {block name master} {
     $cell setPlacementStatus PLACED
 }
 
-# Branches are balanced in the mean of both corners, since the channel's
-# wire makes the east early at the slow corner when it is on time at the
-# fast one. With both corners in one session, aclk keeps the slow corner's
-# latency up to the divider at the fast corner too, so the divider's gate is
-# set to the north root's arrival at the slow corner, the region of the
-# registers that it exchanges data with.
+# Takes out the delay buffer next to a branch's input, if it has one.
+# Returns 1 when one was removed.
+proc remove_delay {block name} {
+    set input [branch_input [$block findInst $name]]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkdly_* [[$driver getInst] getName]]} {
+        return 0
+    }
+    set cell [$driver getInst]
+    set net [$input getNet]
+    set feed [[$cell findITerm A] getNet]
+    $input disconnect
+    $input connect $feed
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    return 1
+}
+
+proc delay_count {block name} {
+    set count 0
+    set input [branch_input [$block findInst $name]]
+    while 1 {
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkdly_* [[$driver getInst] getName]]} {
+            return $count
+        }
+        incr count
+        set input [[$driver getInst] findITerm A]
+    }
+}
+
+# Each branch is brought to a common target at both corners. A delay
+# buffer adds about 17.4 ps at SS and 9.7 ps at FF (run R15: 16 buffers
+# ahead of the west_0 root added 278 ps and 155 ps), while the trunk's wires
+# scale less, so that one count seldom fits both corners. The count chosen
+# for a branch, negative to take buffers out, is the one with the least of
+# its offset at SS and 0.6 times its offset at FF. The weight follows the
+# port-skew limit, which is the same 50 ps at every corner: the registers'
+# spread within a region and the change from placement to routing are about
+# 0.6 times as large at FF as at SS, so SS has less room left. In run R15 a
+# plain mean of the two corners' counts added a last buffer to the west
+# column's roots that put them 26 ps later at SS for 12 ps at FF, and the
+# top missed port skew at SS (53.6 ps). Every round is measured before the
+# next, and the stage stops on a measured round.
+#
+# With both corners in one session, aclk keeps the slow corner's latency up
+# to the divider at the fast corner too, so the divider's gate is set to the
+# north root's arrival at the slow corner, the region of the registers that
+# it exchanges data with.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
-set cell_delay   {ss 20.0 ff 12.0}
+set cell_delay   {ss 17.4 ff 9.7}
+set ff_weight    0.6
 set divider      u_clock_divider/u_icg
 set stream [open $balance a]
-for {set round 1} {$round <= 3} {incr round} {
+set last_round 6
+for {set round 1} {$round <= $last_round} {incr round} {
     estimate_with_channel -placement
     sta::worst_slack -max
     set totals {}
@@ -461,34 +523,52 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set totals $name $corner [branch_arrival $block $name $corner]
         }
     }
+    # The target at each corner is the earliest arrival that every branch
+    # can reach: a branch's arrival less its delay buffers, the latest of
+    # those over the branches.
     set latest {ss -1e30 ff -1e30}
     dict for {name times} $totals {
         if {$name eq $divider} continue
+        set count [delay_count $block $name]
         foreach corner {ss ff} {
-            dict set latest $corner [expr {max([dict get $latest $corner], [dict get $times $corner])}]
+            set floor [expr {[dict get $times $corner] - $count * [dict get $cell_delay $corner]}]
+            dict set latest $corner [expr {max([dict get $latest $corner], $floor)}]
         }
     }
 
-    # Buffers that each branch lacks, in the mean of both corners, the least
-    # of them taken off
-    set needs {}
+    # Buffers that each branch lacks (negative: too many)
+    set counts {}
     dict for {name times} $totals {
-        if {$name eq $divider} continue
-        set need 0.0
-        foreach corner {ss ff} {
-            set short [expr {[dict get $latest $corner] - [dict get $times $corner]}]
-            set need [expr {$need + 0.5 * $short / [dict get $cell_delay $corner]}]
+        set short_ss [expr {[dict get $latest ss] - [dict get $times ss]}]
+        set short_ff [expr {[dict get $latest ff] - [dict get $times ff]}]
+        if {$name eq $divider} {
+            set north [dict get $totals clkbuf_region_north]
+            set short [expr {[dict get $north ss] - [dict get $times ss]}]
+            set count [expr {int(round($short / [dict get $cell_delay ss]))}]
+        } else {
+            set best 1e30
+            set count 0
+            set fewest [expr {-[delay_count $block $name]}]
+            for {set k $fewest} {$k <= 40} {incr k} {
+                set cost [expr {max(abs($short_ss - $k * [dict get $cell_delay ss]),
+                                    $ff_weight * abs($short_ff - $k * [dict get $cell_delay ff]))}]
+                if {$cost < $best - 0.01} {
+                    set best $cost
+                    set count $k
+                }
+            }
         }
-        dict set needs $name $need
+        dict set counts $name $count
     }
-    set least [tcl::mathfunc::min {*}[dict values $needs]]
-    set north [dict get $totals clkbuf_region_north]
-    set short [expr {[dict get $north ss] - [dict get $totals $divider ss]}]
-    dict set needs $divider [expr {$short / [dict get $cell_delay ss] + $least}]
 
+    # Buffers are only added or taken out while rounds remain to measure
+    # them.
     set changed 0
     dict for {name times} $totals {
-        set count [expr {int(floor([dict get $needs $name] - $least + 0.4))}]
+        set count [dict get $counts $name]
+        if {$round == $last_round} {
+            set count 0
+        }
         set line [format "balance round %d %-26s  ss %6.1f  ff %6.1f  delay buffers %+d" $round $name \
             [dict get $times ss] [dict get $times ff] $count]
         puts $line
@@ -496,6 +576,11 @@ for {set round 1} {$round <= 3} {incr round} {
         for {set k 0} {$k < $count} {incr k} {
             add_delay $block $name $delay_master
             set changed 1
+        }
+        for {set k 0} {$k < -$count} {incr k} {
+            if {[remove_delay $block $name]} {
+                set changed 1
+            }
         }
     }
     if {!$changed} break
@@ -593,6 +678,7 @@ global_connect
 # ----------------------------------------------------------------------------
 estimate_with_channel -placement
 report_corner_slack $timing "after setup repair"
+split_slow_leaves $block $flop_width_limit $flop_slew_limit 0
 report_balance $balance "after setup repair"
 report_clock_tree $clocks
 report_paths $timing

@@ -119,7 +119,8 @@ $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sha
 # clock tree, branch balance and setup repair on the tree
 $(TOP_STAMPS)/tree.sha: FORCE $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS)
 	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/4_place.odb $(PARTITION_LIBS) flow/common.tcl \
-	    flow/top/views.tcl flow/top/clock_wires.tcl flow/top/clock_tree.tcl flow/partition/reports.tcl \
+	    flow/top/views.tcl flow/top/clock_wires.tcl flow/top/clock_tree.tcl flow/top/clock_leaves.tcl \
+	    flow/partition/reports.tcl \
 	    $($(TOP)_SDC)
 
 $(TOP_BUILD)/5_1_tree.odb: $(TOP_STAMPS)/tree.sha
