@@ -13,13 +13,13 @@ FF, netlist, SPEF, SDC and pin order file (``ref_builder.pins``) from the routed
 function is given in the Reference Builder Specification, and the ports, registers and sequences
 in the Reference Builder Interface.
 
-The block is not signed off. Every figure below names its run. R09 is the routed partition and R12
-the routed top, and most figures are read from their sign-off reports. Both runs were built
+The block is signed off in the release run R16. Every figure below names its run. R09 is the
+routed partition and R12 the routed top, and most figures are read from their sign-off reports. Both runs were built
 before the RTL change entered as R19 in the Reference Builder Review. The later runs R13 (the
 partition rebuilt on that change, ``SIGNOFF PASS``) and R14 (the top of R12 with ECO sessions,
 ``SIGNOFF OPEN`` on port skew at FF) are given where their figures differ, in the boundary
-table, and the release run R15 (both levels rebuilt by ``make signoff``, the partition ``SIGNOFF
-PASS``, the top ``SIGNOFF FAIL`` on clock slew at TT and port skew at SS) in the clock table. Timing figures rest on the macros' typical-only timing views, and power and IR
+table, and the release run R16 (both levels rebuilt by ``make signoff``, ``SIGNOFF PASS`` at both)
+in the clock table. Timing figures rest on the macros' typical-only timing views, and power and IR
 figures on the macros' placeholder power views, so all of them are estimates.
 
 1. Outline
@@ -194,22 +194,22 @@ controller's clock at the block's registers, and the AXI4-Lite master must run o
 ``axi_phase`` must keep its pattern while either reset is low, since the enable register has no
 reset and ``s_axi_aresetn`` is sampled on ``aclk``.
 
-The clock tree's figures are listed below (R12, estimates).
+The clock tree's figures are listed below (R16, estimates).
 
 =====================================  ==========================  ==========  ========
-Item                                   SS / TT / FF                Limit       Result
+Item                                   Figure                      Limit       Result
 =====================================  ==========================  ==========  ========
-Port skew, ``clk``, ``func``           53.6 / 28.4 / 13.4 ps       50 ps       open
-Port skew, ``aclk``, ``func``          9.4 / 8.5 / 8.3 ps          100 ps      pass
-Port skew, ``clk``, ``shift``          52.1 / 40.2 / 33.6 ps       500 ps      pass
-Clock slew at TT                       71.8 ps                     60 ps       open
+Port skew, ``clk``, ``func``           32.2 ps SS, 35.2 ps FF      50 ps       pass
+Port skew, ``aclk``, ``func``          6.6 ps SS, 4.2 ps FF        100 ps      pass
+Port skew, ``clk``, ``shift``          114.9 ps SS, 69.9 ps FF     500 ps      pass
+Clock slew at TT                       43.1 ps                     60 ps       pass
 =====================================  ==========================  ==========  ========
 
-The table gives the release run R15. The port skew miss at SS lies on ``u_input/beat_data[113]``
-in the west column. The clock slew miss lies on 16 pins of one east-column net of the tree's third
-level, ``clknet_3_4_0_clk_east``, whose BUFx12 drives 18 flops over 58 um. Both stand in
-``signoff/pending``. In R14 port skew was 36.5 / 46.4 / 52.7 ps and clock slew 47.7 ps; in R12
-clock slew was 147 ps on 13 pins of one north-strip leaf.
+The table gives the release run R16. The sign-off's ``clocks`` check passes at SS, TT and FF in
+both modes; the port skew figures for each corner are those of ``make level-skew`` on the flow's
+own extraction, and the clock slew is the sign-off's. The top's registers arrive 521.5 ps after
+``clk`` at SS and 322.0 ps at FF on the mean, the partitions' 487.8 to 489.8 ps and 293.8 to 308.1
+ps. In R15 clock slew was 71.8 ps at TT and port skew 53.6 ps at SS, both misses.
 
 The Liberty views carry the clock insertion in their arcs, so they are referred to the ``clk``
 pin. Their worst values for the ``clk`` ports are listed below (R12, ``func``). The views that the

@@ -27,8 +27,10 @@ R12    ref_builder    sign-off      +56.1     0         +5.6       0         0  
 R13    ref_partition  sign-off      +62.7     0         +8.3       0         0      10,393      988165a  r13_partition_rtl.rst
 R14    ref_builder    sign-off      +32.4     0         +5.0       0         0      82,483      792f6f5  r14_top_eco.rst
 R15    both           make signoff  +5.8      0         +5.0       0         0      82,493      42ab2cf  r15_release.rst
+R16    both           make signoff  +17.9     0         +5.2       0         0      82,481      e4db664  r16_release.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
 R11 gives the partition's figures for WNS and the top's for hold; its record lists both levels.
-R15 is release 1.0 and gives the top's figures; its partition repeats R13.
+R15 is release 1.0 and gives the top's figures; its partition repeats R13. R16 is release 1.1, the
+first with ``SIGNOFF PASS`` at both levels; its partition repeats R13 and R15.

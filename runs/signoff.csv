@@ -4,18 +4,18 @@ ref_builder,bench_latency_cycles,17
 ref_builder,bench_positions_per_cycle_per_lane,4
 ref_builder,bench_stream_end_ns,2028
 ref_builder,bench_stream_start_ns,195
-ref_builder,cell_area_um2,2311.18
+ref_builder,cell_area_um2,2299.86
 ref_builder,core_area_um2,108444
 ref_builder,die_area_um2,108464
 ref_builder,excepted_endpoints,0
 ref_builder,exceptions,2
-ref_builder,hold_slack_ns,0.005003
+ref_builder,hold_slack_ns,0.005151
 ref_builder,period_ns,1
-ref_builder,power_mw,106.779
-ref_builder,setup_slack_ns,0.005821
+ref_builder,power_mw,106.847
+ref_builder,setup_slack_ns,0.01787
 ref_builder,synth_cells,12381
 ref_builder,timed_endpoints,15374
-ref_builder,wire_length_um,173905
+ref_builder,wire_length_um,174517
 ref_partition,bench_cycles,18483
 ref_partition,bench_latency_cycles,17
 ref_partition,bench_positions_per_cycle_per_lane,4
