@@ -148,7 +148,7 @@ $$($(1)_DIR)/4_place.odb: $$($(1)_STAMPS)/place.sha
 # clock tree and repair on it
 $$($(1)_STAMPS)/cts.sha: FORCE $$($(1)_DIR)/4_place.odb
 	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/4_place.odb flow/common.tcl \
-	    flow/partition/clock_tree.tcl flow/partition/reports.tcl $$($(1)_SDC)
+	    flow/partition/clock_tree.tcl flow/clock_leaves.tcl flow/partition/reports.tcl $$($(1)_SDC)
 
 $$($(1)_DIR)/5_cts.odb: $$($(1)_STAMPS)/cts.sha
 	$$(call run_stage,$(1),5_cts,flow/partition/clock_tree)
@@ -176,7 +176,7 @@ $$($(1)_DIR)/6_2_detail_route.odb: $$($(1)_STAMPS)/detail_route.sha
 # hold buffers on the routed database
 $$($(1)_STAMPS)/eco.sha: FORCE $$($(1)_DIR)/6_2_detail_route.odb
 	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_2_detail_route.odb flow/common.tcl \
-	    flow/partition/eco.tcl $$($(1)_SDC)
+	    flow/partition/eco.tcl flow/clock_leaves.tcl $$($(1)_SDC)
 
 $$($(1)_DIR)/6_3_eco.odb: $$($(1)_STAMPS)/eco.sha
 	$$(call run_stage,$(1),6_3_eco,flow/partition/eco)

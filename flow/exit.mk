@@ -105,3 +105,30 @@ mutant-proofs:
 	$(PYTHON) tests/cases/mutants/mutants.py structure port_read_enable --out $(EXIT_DIR)/mutants
 
 .PHONY: mutant-proofs
+
+# ----------------------------------------------------------------------------
+# Buffer census
+# ----------------------------------------------------------------------------
+# Hold, port and repair buffers of each routed level by class and stage, at
+# FF in both modes with the final SPEF and, where the sign-off has run, its
+# slack. The routed databases are read as they stand and are not rebuilt.
+CENSUS ?= $(BUILD)/census
+
+# One level in both modes: census_level LEVEL ENVIRONMENT
+define census_level
+	@for mode in func shift; do \
+	    log=$(CENSUS)/logs/$(1)_$$mode.log; \
+	    echo "buffer census of $(1) in $$mode, log $$log"; \
+	    env $(2) CORNERS=ff MODE=$$mode CENSUS=$(CENSUS) SIGNOFF_TIMING=$(BUILD)/signoff/$(1)/timing \
+	        $(OPENROAD) scripts/buffer_census.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep "^census:" $$log | tail -1; \
+	done
+endef
+
+buffer-census:
+	@mkdir -p $(CENSUS)/logs
+	$(call census_level,$(PARTITION),$($(PARTITION)_ENV))
+	$(call census_level,$(TOP),$(TOP_ENV))
+	@$(PYTHON) scripts/buffer_census.py $(CENSUS) $(PARTITION) $(TOP) --rst $(CENSUS)/summary.rst
+
+.PHONY: buffer-census

@@ -62,6 +62,7 @@ step slvt_partition   python3 scripts/slvt_share.py build/ref_partition/6_final.
 step slvt_top         python3 scripts/slvt_share.py build/ref_builder/6_final.v --top ref_builder
 step xprop            python3 scripts/xprop_reset.py
 join_steps
+step buffer_census    make buffer-census THREADS=4
 
 # ----------------------------------------------------------------------------
 # Hand-off views from the signed-off databases

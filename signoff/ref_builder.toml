@@ -11,6 +11,15 @@ odb   = "build/ref_builder/6_final.odb"
 gds   = "build/ref_builder/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Power window: the sustained stream of the workload run, from the first beat
+# to the last, so that power and drop are judged at full input rate. Each
+# partition copy is loaded with the partition's own run over the same window.
+# ----------------------------------------------------------------------------
+[power]
+from_ns = "stream_start_ns"
+to_ns   = "stream_end_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

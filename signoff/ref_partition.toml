@@ -36,6 +36,15 @@ ports  = ["scan_in*", "scan_out*"]
 reason = "scan flops are swapped in after synthesis and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Power window: the sustained stream of the workload run, from the first beat
+# to the last, so that power and drop are judged at full input rate and not
+# averaged over the idle set-up and drain of the run.
+# ----------------------------------------------------------------------------
+[power]
+from_ns = "stream_start_ns"
+to_ns   = "stream_end_ns"
+
+# ----------------------------------------------------------------------------
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 [[timing.port]]

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 source flow/partition/reports.tcl
+source flow/clock_leaves.tcl
 read_db $results/4_place.odb
 apply_settings
 read_constraints func
@@ -73,10 +74,14 @@ proc free_leaves {block} {
     return [dict values $leaves]
 }
 
-# Each macro gets a buffer of its own, driven by the net that feeds the
-# nearest leaf, so that it sees about the flops' insertion delay.
+# Each macro gets a BUFx12 of its own, driven by the net that feeds the
+# nearest leaf. The macro's clock pin takes 25 fF, and in run R16 a BUFx4
+# there clocked the macros 57 ps after their launching flops at FF on
+# average, so that their inputs, with a hold time of 50 ps, took 3,633 of the
+# partition's 5,812 hold buffers. Those inputs have 380 ps of setup to spare
+# at SS.
 set leaves [free_leaves $block]
-set macro_buffer BUFx4_ASAP7_75t_[string index $::env(TAP_CELL) end]
+set macro_buffer BUFx12_ASAP7_75t_[string index $::env(TAP_CELL) end]
 set clock_net [$block findNet clk]
 set index 0
 foreach iterm $macro_pins {
@@ -120,6 +125,20 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 report_corner_slack $timing "after tree"
+
+# ----------------------------------------------------------------------------
+# Clock slew at the flops
+# ----------------------------------------------------------------------------
+# In run R16 the partition's worst clock slew, 49.5 ps at TT, and its worst
+# port register, 49.5 ps after the mean at SS against 50, were one flop
+# (u_bank3 word_ready) on a wide leaf. Every net to flops whose flops see
+# more than 40 ps at SS in the placement estimate, or that spans more than
+# 50 um, is split (clock_leaves.tcl).
+set micron [$block getDbUnitsPerMicron]
+split_slow_leaves $block [expr {50 * $micron}] 40.0 3
+detailed_placement
+estimate_parasitics -placement
+report_corner_slack $timing "after leaf split"
 report_clock_tree $clocks
 
 # ----------------------------------------------------------------------------
@@ -129,7 +148,18 @@ report_clock_tree $clocks
 # repaired on the shift paths into every SI pin.
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+
+# The kit's hold cells, which the platform bars with every *xp* cell, give
+# 2.7 times the delay of BUFx2 at FF for 1.4 times its area. With BUFx2
+# alone run R16 took 5,793 buffers here.
+#
+# Over run R16's 4,925 endpoints within 30 ps of a hold miss at FF, the
+# routed slack came out 0.7 ps above this stage's estimate on average, and
+# 4.1 ps below it at the 5th percentile (17.6 at worst). A 10 ps margin
+# leaves the few endpoints beyond it to global route and the hold ECO.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

@@ -7,6 +7,80 @@ apply_settings
 read_constraints func
 
 # ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# Left to repair_design, the scan enable's 3,700 SE pins took 718 buffers in
+# run R16, most of them BUFx2. The pins are split here by recursive bisection
+# of their locations into groups of at most 24, each driven by a BUFx4f, and
+# those buffers into groups of at most 12 under a BUFx12f. repair_design
+# below mends whatever slew or load this leaves.
+proc bisect {items groups} {
+    if {$groups <= 1} {
+        return [list $items]
+    }
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set left   [expr {$groups / 2}]
+    set cut    [expr {int(round([llength $sorted] * double($left) / $groups))}]
+    return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+                   [bisect [lrange $sorted $cut end] [expr {$groups - $left}]]]
+}
+
+# Groups of at most limit items
+proc group_count {items limit} {
+    return [expr {([llength $items] + $limit - 1) / $limit}]
+}
+
+proc drive_groups {block net groups master prefix} {
+    set drivers {}
+    set index 0
+    foreach group $groups {
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        set output [odb::dbNet_create $block ${prefix}_net_$index]
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            lassign $item iterm x y
+            $iterm disconnect
+            $iterm connect $output
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend drivers [list [$buffer findITerm A] $x $y]
+        incr index
+    }
+    return $drivers
+}
+
+set block [ord::get_db_block]
+set tag   [string index $::env(TAP_CELL) end]
+set scan_enable [$block findNet scan_en]
+set pins {}
+foreach iterm [$scan_enable getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $iterm $x $y]
+}
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$tag]
+set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$tag]
+set leaves [drive_groups $block $scan_enable [bisect $pins [group_count $pins 24]] $leaf_master scan_enable_leaf]
+set roots  [drive_groups $block $scan_enable [bisect $leaves [group_count $leaves 12]] $root_master scan_enable_root]
+puts "scan enable: [llength $pins] pins under [llength $leaves] leaf and [llength $roots] root buffers"
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # The resizer leaves nets under case analysis alone, so the scan enable

@@ -234,7 +234,7 @@ while {([llength $misses] || [slew_left $label] || ($eco_split && $round == 0)) 
     # margin gets the buffer instead.
     global_route -start_incremental
     if {$eco_split && $round == 1} {
-        source flow/top/clock_leaves.tcl
+        source flow/clock_leaves.tcl
         set split_nets [split_wide_leaves $block [expr {80 * [$block getDbUnitsPerMicron]}]]
     }
     if {[slew_left $label]} {

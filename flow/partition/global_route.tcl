@@ -43,7 +43,9 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

@@ -4,7 +4,7 @@
 source flow/common.tcl
 source flow/top/views.tcl
 source flow/top/clock_wires.tcl
-source flow/top/clock_leaves.tcl
+source flow/clock_leaves.tcl
 source flow/partition/reports.tcl
 read_db $results/4_place.odb
 apply_settings

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_leaves.tcl : split of the top's wide clock leaves
+# clock_leaves.tcl : split of wide and slow clock leaves
 # ============================================================================
 # The builder's sink clusters in the north strip span up to 125 um (half
 # perimeter of a leaf's flops and buffer), and a bound on their diameter or
@@ -165,6 +165,16 @@ proc split_wide_leaves {block limit} {
     return $changed
 }
 
+# Placement estimate, with the top's own trunk and channel parasitics where
+# clock_wires.tcl is loaded
+proc clock_leaves_estimate {} {
+    if {[llength [info commands estimate_with_channel]]} {
+        estimate_with_channel -placement
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
 # Worst slew at a clock net's flop pins, over the loaded corners (ps)
 proc flop_slew {pins} {
     set worst 0.0
@@ -185,7 +195,7 @@ proc split_slow_leaves {block width_limit slew_limit rounds} {
     set micron [$block getDbUnitsPerMicron]
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_with_channel -placement
+        clock_leaves_estimate
         set split 0
         dict for {net pins} [flop_nets $block] {
             set width [leaf_width $net $pins]
@@ -199,7 +209,7 @@ proc split_slow_leaves {block width_limit slew_limit rounds} {
         incr total $split
         if {!$split} break
     }
-    estimate_with_channel -placement
+    clock_leaves_estimate
     set worst 0.0
     set widest 0.0
     dict for {net pins} [flop_nets $block] {
