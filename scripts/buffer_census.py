@@ -14,7 +14,7 @@ HOLD_CLASSES = ["scan shift", "register to register", "macro input", "input port
 REPAIR_CLASSES = ["port isolation", "placement tree", "placement single", "slew or capacitance",
                   "long wire", "fanout", "setup", "other"]
 PREFIXES = ["eco_hold_", "hold", "input", "output", "scan_port_buffer_", "place", "load_slew", "wire",
-            "rebuffer", "split", "gain", "scan_enable_buffer_"]
+            "rebuffer", "split", "gain", "scan_enable_buffer_", "scan_enable_leaf_", "scan_enable_root_"]
 STAGES = ["4_1_global", "4_2_scan", "4_place", "5_1_tree", "5_2_hold", "5_3_hold", "5_4_hold", "5_cts",
           "6_1_global_route", "6_2_detail_route", "6_3_eco", "6_4_eco", "6_5_eco", "6_final"]
 BINS = [(None, -50), (-50, -20), (-20, 0), (0, 10), (10, 20), (20, None)]
