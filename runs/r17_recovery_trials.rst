@@ -108,7 +108,15 @@ other trunk nets          M5, with 10 to 15 um on M4           M5, with 9 to 11 
 The change was not taken. The channel's delay estimate (18.4 ohm and 0.070 fF a micron) comes from
 its extracted route on M4 and would no longer hold on M6, and ``clknet_trunk_west_4``, which runs
 from the west column to the north strip between the histogram macros, still left the layer range.
-Pinning the trunk's layers stays open.
+
+Two more sessions on the trial's tree-stage database found where the net leaves the range. A first,
+full global route with the layers M5 to M7 put ``clknet_trunk_west_4`` on M5, M6 and M7 (107.2,
+136.2 and 26.2 um) with 18.8 um on M4, and routing it again alone in an incremental pass kept that
+route. After the stage's route repair, which adds buffers and routes the changed nets
+incrementally, it lay 200.1 um below M5, and routing it again alone brought it back to the same
+200.1 um. The likely cause is that the repair's nets fill the net's corridor on M5 to M7 between
+the histogram macros, which block M1 to M4, so that the router leaves the range; the congestion map
+of that corridor was not read. Pinning the trunk's layers stays open.
 
 6. Power at full input rate
 ===========================
@@ -129,3 +137,24 @@ ref_builder    stream     108.75      9.60    9.61   3.20         1.22 / 1.37 %
 
 At the top, the macro column holds the eight register files alone, and the partitions' 89.52 mW
 is in the total. The partition's limit is 0.75 % and the top's 2.25 %.
+
+7. Timing-driven placement buffers
+==================================
+
+The partition's timing-driven global placement keeps the buffers of its virtual repair: 1,055
+``place`` buffers a copy in R16, the largest class of repair buffers after the scan enable's. A
+trial ran the release's partition flow (commit b35f24e) from its power grid to the tree stage on 4
+threads with ``-keep_resize_below_overflow 0``, so that placement kept none of them.
+
+=====================================  =========  =====
+Figure                                 R18 flow   Trial
+=====================================  =========  =====
+``place``, ``wire``, ``load_slew``     1,071      332
+Cells after placement                  31,256     31,377
+Setup WNS after placement, SS (ps)     +153.4     +61.0
+Setup WNS after the tree, SS (ps)      +72.9      +57.6
+Hold buffers of the tree stage         1,927      2,452
+=====================================  =========  =====
+
+The change was not taken. It saved 739 repair buffers a copy but cost 525 more hold buffers and 92
+ps of setup at placement, and the cell count rose.
