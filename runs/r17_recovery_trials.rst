@@ -158,3 +158,31 @@ Hold buffers of the tree stage         1,927      2,452
 
 The change was not taken. It saved 739 repair buffers a copy but cost 525 more hold buffers and 92
 ps of setup at placement, and the cell count rose.
+
+8. Top grid at full input rate
+==============================
+
+To read the top's drop at full input rate before R18, the partition's sign-off ran in a scratch
+checkout on R16's partition with the stream window (``SIGNOFF PASS``, 36.99 mW), and the top's
+``power`` and ``ir`` checks then ran on R16's top beside it. The top drew 167.2 mW, and its drop
+read 1.77% on VDD and 2.24% on VSS against 2.25%, both at a partition copy.
+
+The voltage map and the branch currents showed the cause. The grid analysis feeds each copy's
+current in on its M6 supply straps at the copy's centre line (x = 144.48 um). From there it ran
+2.4 um along the copy's 0.288 um wide M6 straps to the nearest VSS M7 strap at x = 142.08 um, and
+that M6 carried up to 3.7 mA a strap. The VDD strap lay 1.3 um nearer.
+
+A trial rebuilt the top's grid on R16's final layout with the M7 pairs moved by 1.856 um, so that
+one pair straddles the centre line (VSS at 143.936 um, VDD at 145.024 um), and ran the same grid
+analysis with the same instance powers on it. The same rebuild with the old offset gave R16's
+figures exactly.
+
+==========================  ===========  ===========
+Grid                        VDD drop     VSS drop
+==========================  ===========  ===========
+M7 offset 3.84 um (R16)     1.77 %       2.24 %
+M7 pair on the centre line  1.48 %       1.64 %
+==========================  ===========  ===========
+
+The pdn stage now derives the M7 offset from the partition's centre (commit after b35f24e, so not
+in R18). Its grid on R16's floorplan passes the connectivity check.

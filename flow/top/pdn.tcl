@@ -66,6 +66,17 @@ set m8_width  [expr {round(1.6 * $dbu)}]
 set m8_offset [expr {([lindex $low 1] - $m8_width / 2 - $core_y) % $pitch}]
 set m6_starts [expr {$first eq "VDD" ? "POWER" : "GROUND"}]
 
+# The sign-off's grid analysis feeds each partition copy's current in on its
+# M6 straps at the copy's centre line. With the M7 pairs at an offset of 3.84
+# um, that line lay 2.4 um of 0.288 um wide M6 from the nearest VSS strap,
+# and at full input rate the top's VSS drop read 2.24% there against 2.25%.
+# One M7 pair straddles the centre line instead: on R16's layout that read
+# 1.64% for VSS and 1.48% for VDD.
+set m7_pitch  [expr {round(15.36 * $dbu)}]
+set m7_width  [expr {round(0.544 * $dbu)}]
+set centre_x  [expr {([[$partition getBBox] xMin] + [[$partition getBBox] xMax]) / 2}]
+set m7_offset [expr {($centre_x - $m7_width) % $m7_pitch}]
+
 proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -97,8 +108,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 3.84 -offset 0.960
 add_pdn_stripe -grid top -layer M6 -width [um $m6_width] -spacing [um $m6_gap] -pitch [um $pitch] \
     -offset [um $m6_offset] -starts_with $m6_starts
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 15.36 -offset 3.84 \
-    -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width [um $m7_width] -spacing [um $m7_width] -pitch [um $m7_pitch] \
+    -offset [um $m7_offset] -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width [um $m8_width] -spacing [um $m6_gap] -pitch [um $pitch] \
     -offset [um $m8_offset] -starts_with $m6_starts -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.240 -pitch 7.68 -offset 1.920 \
