@@ -139,6 +139,151 @@ split_slow_leaves $block [expr {50 * $micron}] 40.0 3
 detailed_placement
 estimate_parasitics -placement
 report_corner_slack $timing "after leaf split"
+
+# ----------------------------------------------------------------------------
+# Port registers against the delay chains
+# ----------------------------------------------------------------------------
+# The tree builder delays the ungated branch clk_regs by a chain of buffers
+# (delaybuf_*) to meet the gated branches' insertion. Most port registers
+# are the input stage's, behind a gate, and the branch's own port registers
+# (control, crossbar enables) came 45 to 57 ps after their mean at SS in
+# run R16's estimate, 50 to 68 ps in R18's, where sign-off read the worst
+# 49.5 and 59.0 ps after it. A delay buffer is taken out of a chain while
+# that brings the port register farthest from the mean nearer to it.
+proc sequential {inst} {
+    string match SDF* [[$inst getMaster] getName]
+}
+
+# Registers reached from the data inputs and reaching the outputs
+proc port_registers {block} {
+    set registers {}
+    foreach direction {INPUT OUTPUT} {
+        set nets {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[$bterm getIoType] ne $direction || $name in {clk scan_en} || [string match scan_* $name]} continue
+            lappend nets [$bterm getNet]
+        }
+        set seen {}
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+                dict set seen [$net getName] 1
+                set terms {}
+                if {$direction eq "INPUT"} {
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            lappend terms $iterm
+                        }
+                    }
+                } elseif {[$net getFirstOutput] ne "NULL"} {
+                    lappend terms [$net getFirstOutput]
+                }
+                foreach iterm $terms {
+                    set inst [$iterm getInst]
+                    if {[sequential $inst]} {
+                        if {[[$iterm getMTerm] getName] ne "CLK"} {
+                            dict set registers [$inst getName] $inst
+                        }
+                        continue
+                    }
+                    if {[[$inst getMaster] isBlock]} continue
+                    foreach other [$inst getITerms] {
+                        if {($direction eq "INPUT" && [$other isOutputSignal]) ||
+                            ($direction eq "OUTPUT" && [$other isInputSignal])} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [dict values $registers]
+}
+
+proc clock_arrival {inst} {
+    get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+
+# Delay buffers that drive the clock of each port register, as a dict of
+# buffer name to the port registers behind it
+proc chains_above {registers} {
+    set chains {}
+    foreach inst $registers {
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {[string match delaybuf_* [$cell getName]]} {
+                dict lappend chains [$cell getName] $inst
+            }
+            set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    return $chains
+}
+
+proc port_spread {times} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set worst 0.0
+    foreach time [dict values $times] {
+        set worst [expr {max($worst, abs($time - $mean))}]
+    }
+    return $worst
+}
+
+proc remove_delay_buffer {block name} {
+    set inst   [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Each round takes out the delay buffer whose removal, by its own delay in
+# the estimate, leaves the smallest worst offset, and stops when none helps.
+set registers [port_registers $block]
+for {set round 1} {$round <= 4} {incr round} {
+    set times {}
+    foreach inst $registers {
+        dict set times [$inst getName] [clock_arrival $inst]
+    }
+    set worst [port_spread $times]
+    puts [format "clock tree: round %d, %d port registers, worst %.1f ps from their mean at SS" \
+        $round [llength $registers] $worst]
+    set best ""
+    set best_worst $worst
+    dict for {name members} [chains_above $registers] {
+        set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] -
+                         [get_property [get_pins $name/A] arrival_max_rise]}]
+        set trial $times
+        foreach inst $members {
+            dict set trial [$inst getName] [expr {[dict get $times [$inst getName]] - $delay}]
+        }
+        set trial_worst [port_spread $trial]
+        if {$trial_worst < $best_worst - 1.0} {
+            set best $name
+            set best_worst $trial_worst
+            set best_delay $delay
+        }
+    }
+    if {$best eq ""} break
+    remove_delay_buffer $block $best
+    estimate_parasitics -placement
+    puts [format "clock tree: %s (%.1f ps) taken out, %.1f ps expected" $best $best_delay $best_worst]
+}
+report_corner_slack $timing "after port balance"
 report_clock_tree $clocks
 
 # ----------------------------------------------------------------------------
