@@ -147,26 +147,33 @@ point in ``u_partition0``. The sums add two worst points that lie at different p
 5. Power
 ========
 
-Power at TT on the sign-off's workload run is listed below. The block has one supply, so ``VDD``
-and ``VSS`` carry the same current, 152.8 mA at 0.7 V (R12).
+Power at TT at full input rate is listed below. It is the mean over the sign-off workload's
+sustained stream, from its first beat to its last (195 to 2,028 ns of the run), in which a beat
+arrives in every cycle. The block has one supply, so ``VDD`` and ``VSS`` carry the same current,
+about 236 mA each at 0.7 V, and the chip grid should be sized for it.
 
 ================================  =====  =========  ==========  =====
 Part                              Count  Each (mW)  Total (mW)  Run
 ================================  =====  =========  ==========  =====
-``fakeram7_128x64``               64     1.20       76.82       R09
-``fakeregfile_128x64``            8      1.20       9.60        R12
-Partition logic                   4      3.23       12.94       R09
-Top logic, clock tree included    1      7.59       7.59        R12
-Block                                               106.95      R12
+``fakeram7_128x64``               64     1.20       76.96       R18
+``fakeregfile_128x64``            8      1.20       9.60        R17
+Partition logic                   4      17.26      69.04       R18
+Of it, the partition clock tree   4      4.55       18.19       R18
+Top logic, clock tree included    1      9.61       9.61        R17
+Of it, the top clock tree         1      3.20       3.20        R17
+Block                                               165.21
 ================================  =====  =========  ==========  =====
 
 The macros count 1.2 mW each, the specification's full-load figure, because the kit's macro
-power is a placeholder. The logic figures are the mean of the workload run, 18.5 us in which beats
-arrive in 8.3% of the cycles (six tiles at full rate, then a read of the histogram over AXI4-Lite).
-The logic at full input rate is higher and has not been measured. Glitch power is left out, since
-the activity comes from a simulation without cell delays, and leakage is taken at TT only. For the
-chip grid the specification's estimate should be used until a full-load figure exists: about
-86 mW for the macros and 100 to 150 mW for the logic, up to about 340 mA on each rail at 0.7 V.
+power is a placeholder. Over the whole workload run, 18.5 us in which beats arrive in 8.3% of the
+cycles, the block drew 106.8 mW (R16). Glitch power is left out, since the activity comes from a
+simulation without cell delays, and leakage is taken at TT only. R17's top figures were measured
+on R16's layout with this window.
+
+The static drop at that power is 0.49% on ``VDD`` and 0.51% on ``VSS`` in the partition (R18,
+limit 0.75%) and 1.75% and 2.21% at the top (R18, limit 2.25%), the top's worst at the
+partitions' centre line. Commit ba40cf6 moves the top's M7 supply pairs onto that line, which cut
+the top's figures to 1.48% and 1.64% on R16's layout (R17); no routed run has it yet.
 
 6. Clocks
 =========

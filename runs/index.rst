@@ -28,9 +28,14 @@ R13    ref_partition  sign-off      +62.7     0         +8.3       0         0  
 R14    ref_builder    sign-off      +32.4     0         +5.0       0         0      82,483      792f6f5  r14_top_eco.rst
 R15    both           make signoff  +5.8      0         +5.0       0         0      82,493      42ab2cf  r15_release.rst
 R16    both           make signoff  +17.9     0         +5.2       0         0      82,481      e4db664  r16_release.rst
+R17    ref_partition  clock tree    +74.4     0         +8.4       0         n/a    n/a         b35f24e  r17_recovery_trials.rst
+R18    both           make signoff  +59.5     0         +8.2       0         0      n/a         b35f24e  r18_release.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
 R11 gives the partition's figures for WNS and the top's for hold; its record lists both levels.
 R15 is release 1.0 and gives the top's figures; its partition repeats R13. R16 is release 1.1, the
 first with ``SIGNOFF PASS`` at both levels; its partition repeats R13 and R15.
+R17 is a set of trials on R16's and R18's databases; its row gives the partition's tree stage as
+released in R18 (estimate). R18 failed the partition's port skew (59.0 ps at SS) and gives the
+partition's figures; its record lists the top's.
