@@ -156,19 +156,18 @@ about 236 mA each at 0.7 V, and the chip grid should be sized for it.
 Part                              Count  Each (mW)  Total (mW)  Run
 ================================  =====  =========  ==========  =====
 ``fakeram7_128x64``               64     1.20       76.96       R18
-``fakeregfile_128x64``            8      1.20       9.60        R17
+``fakeregfile_128x64``            8      1.20       9.61        R18
 Partition logic                   4      17.26      69.04       R18
 Of it, the partition clock tree   4      4.55       18.19       R18
-Top logic, clock tree included    1      9.61       9.61        R17
-Of it, the top clock tree         1      3.20       3.20        R17
-Block                                               165.21
+Top logic, clock tree included    1      9.65       9.65        R18
+Of it, the top clock tree         1      3.26       3.26        R18
+Block                                               165.26      R18
 ================================  =====  =========  ==========  =====
 
 The macros count 1.2 mW each, the specification's full-load figure, because the kit's macro
 power is a placeholder. Over the whole workload run, 18.5 us in which beats arrive in 8.3% of the
 cycles, the block drew 106.8 mW (R16). Glitch power is left out, since the activity comes from a
-simulation without cell delays, and leakage is taken at TT only. R17's top figures were measured
-on R16's layout with this window.
+simulation without cell delays, and leakage is taken at TT only.
 
 The static drop at that power is 0.49% on ``VDD`` and 0.51% on ``VSS`` in the partition (R18,
 limit 0.75%) and 1.75% and 2.21% at the top (R18, limit 2.25%), the top's worst at the

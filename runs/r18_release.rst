@@ -60,14 +60,38 @@ registers' mean, against 45 to 57 ps in R16. The split copies and the larger mac
 the branch's upper nets, which the tree builder had delayed by a chain of seven buffers to meet
 the gated branches.
 
+The own checks beside the top's sign-off passed except ``make level-skew``: flat timing,
+throughput, instance count, mutant proofs, floorplan, scan shift at both levels, SLVT share, xprop
+and the buffer census. The hand-off step was still running when this record was written.
+
 2. Top
 ======
 
 The top's layout took 134 minutes on 12 threads: global placement 8, tree and hold 6, global route
 9, detailed route 26 (175,023 um), ECO func FF 39 (2 rounds, 6 cells), func SS 19 (slew repair)
-and shift FF 19. It holds 2,634 hold buffers, against 2,862 in R16: 2,179 from the func FF
-session, 167 from the shift session and 230 from global route, the rest from the ECO. Its
+and shift FF 19. It holds 2,634 hold buffers, against 2,862 in R16: 2,178 from the func FF
+session, 42 from the func SS session, 167 from the shift session, 230 from global route and 17
+from the ECO (``make buffer-census``). Its
 setup WNS at SS was +72.7 ps after routing, against +26.5 ps in R16 at the same point.
+
+The top's sign-off took 34 minutes on 12 threads and gave ``SIGNOFF FAIL ref_builder (not
+signed off): 28 passed; failed: levels``. The levels check fails because the partition's report
+says FAIL; every other check passed, DRC with 0 markers and LVS 7 of 7 among them.
+
+=================================  ===================  ===================
+Figure (ps unless given)           R16                  R18
+=================================  ===================  ===================
+Setup WNS func SS / TT / FF        +17.9 / +185.5 /     +72.7 / +220.7 /
+                                   +274.6               +283.0
+Hold WNS func SS / TT / FF         +10.2 / +8.9 / +5.2  +6.2 / +6.0 / +5.3
+Clock slew at TT                   43.1                 58.6
+Power at TT (mW)                   106.85 (whole run)   165.26 (stream)
+Drop VDD / VSS                     1.23 / 1.36%         1.75 / 2.21%
+=================================  ===================  ===================
+
+The top's clock slew of 58.6 ps lies 1.4 ps under the limit of 60 ps. Of the 165.26 mW, 146.0 are
+the four partition copies, 9.6 the register files and 9.65 the top's logic, 3.26 of it its clock
+tree.
 
 3. Block
 ========
