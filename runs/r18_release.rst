@@ -115,8 +115,22 @@ Commit 9e5ecfe takes delay buffers out of the tree builder's chains while that b
 register farthest from the mean nearer to it. On R18's placement the tree stage took out three
 (28.9, 24.8 and 33.1 ps) and the worst offset in the estimate fell from 65.6 to 30.8 ps, where
 R16's 62.5 and R18's 67.8 gave 49.5 and 59.0 ps at sign-off. The macros came 10 ps after the flops'
-mean in place of 53 ps, and the stage inserted 1,598 hold buffers. The routed partition and its
-sign-off on that commit were not finished when this record was written.
+mean in place of 53 ps, and the stage inserted 1,598 hold buffers.
+
+A trial took the partition on that commit from R18's placement to GDS and views on 6 threads in a
+scratch folder, beside R18's top, and ran ``signoff run --only clocks,slack`` on it:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk | 0.034433 ns (at most 0.05), u_input/beat_data[191]$_DFF_P_/CLK at 0.2993,
+                           mean 0.3337; 0 of 438 port registers over
+   slew/func/TT          | 37.908 ps (at most 60)
+
+Port skew read 34.4, 24.5 and 20.3 ps at SS, TT and FF, and slack passed with setup +74.0 ps at SS
+and hold +8.0 ps at FF. The trial's hold ECO, however, ended with 71 router violations (33 shorts,
+30 end-of-line keep-outs) after two rounds, where R18's ended with none, and ``eco.tcl`` saved the
+database without failing. The routing and DRC checks were not run on it. The ECO stage must fail
+or route again on violations before the next release.
 
 Commit ba40cf6 puts one M7 supply pair of the top on the partitions' centre line, where the grid
 analysis feeds their current in (R17, section 8).
