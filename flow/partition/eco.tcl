@@ -147,6 +147,50 @@ proc destroy_wires {nets} {
 # net that was not touched. That net's wires are taken up too and the route
 # is run again. The router writes to a log of its own, so that an error that
 # is recovered from does not fail the stage.
+#
+# A route can also end with violations that its iterations do not clear. A
+# trial on run R18's placement ended with 71 (33 shorts, 30 end-of-line
+# keep-outs), the same count from the third iteration to the last; they
+# had first appeared in the route that DRT-1231 stopped. The wires of every net that
+# the router's report names are then taken up and the route is run again.
+# Violations left after the last attempt fail the stage.
+set eco_route_attempts 4
+
+# Nets that a line of the router's log or report names, as net:NAME or as a
+# bare net or pin name.
+proc named_nets {block lines} {
+    set nets {}
+    foreach line $lines {
+        foreach word [regexp -all -inline {[^\s,'"()]+} $line] {
+            set word [string trimright $word .:]
+            if {[string match "net:*" $word]} {
+                set word [string range $word 4 end]
+            }
+            set net [$block findNet $word]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ ""} $word]]
+            }
+            if {$net eq "NULL" && [string first / $word] > 0} {
+                set iterm [$block findITerm $word]
+                if {$iterm ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+
+proc file_lines {path pattern} {
+    set stream [open $path]
+    set lines [lsearch -all -inline [split [read $stream] \n] $pattern]
+    close $stream
+    return $lines
+}
+
 proc route_eco {block round} {
     set rules {}
     foreach net [$block getNets] {
@@ -157,48 +201,47 @@ proc route_eco {block round} {
         }
     }
 
+    set drc_report $::reports/eco_drc.rpt
     set attempt 0
     while 1 {
         incr attempt
         set route_log $::results/logs/${::eco_output}_route_${round}_$attempt.log
+        file delete -force $drc_report
         utl::redirectFileBegin $route_log
-        set failed [catch {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
         utl::redirectFileEnd
-        if {!$failed} break
-        if {![string match "*1231*" $message] || $attempt == 3} {
-            error "eco: detailed route failed ($message), log $route_log"
-        }
-        set stream [open $route_log]
-        set lines [lsearch -all -inline [split [read $stream] \n] "*DRT-1231*"]
-        close $stream
-        set nets {}
-        foreach line $lines {
-            foreach word [regexp -all -inline {[^\s,'"()]+} $line] {
-                set word [string trimright $word .:]
-                set net [$block findNet $word]
-                if {$net eq "NULL" && [string first / $word] > 0} {
-                    set iterm [$block findITerm $word]
-                    if {$iterm ne "NULL"} {
-                        set net [$iterm getNet]
-                    }
-                }
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set nets [$net getName] $net
-                }
+        if {$failed} {
+            if {![string match "*1231*" $message] || $attempt == $::eco_route_attempts} {
+                error "eco: detailed route failed ($message), log $route_log"
             }
+            set nets [named_nets $block [file_lines $route_log "*DRT-1231*"]]
+            if {![dict size $nets]} {
+                error "eco: DRT-1231 names no net, log $route_log"
+            }
+            puts "eco: DRT-1231 on [dict keys $nets], their wires are taken up"
+        } else {
+            set violations [drt::detailed_route_num_drvs]
+            puts "eco: round $round attempt $attempt ended with $violations violations, log $route_log"
+            if {$violations == 0} break
+            if {$attempt == $::eco_route_attempts} {
+                error "eco: $violations router violations left after $attempt attempts, report $drc_report"
+            }
+            if {![file exists $drc_report]} {
+                error "eco: $violations router violations and no report $drc_report"
+            }
+            set nets [named_nets $block [file_lines $drc_report "*srcs:*"]]
+            if {![dict size $nets]} {
+                error "eco: the report $drc_report names no net for $violations violations"
+            }
+            puts "eco: violations on [dict size $nets] nets, their wires are taken up: [dict keys $nets]"
         }
-        if {![dict size $nets]} {
-            error "eco: DRT-1231 names no net, log $route_log"
-        }
-        puts "eco: DRT-1231 on [dict keys $nets], their wires are taken up"
         destroy_wires [dict values $nets]
     }
 
     dict for {name rule} $rules {
         [$block findNet $name] setNonDefaultRule $rule
     }
-    set violations [drt::detailed_route_num_drvs]
-    puts "eco: round $round routed in $attempt attempts, $violations violations, log $route_log"
+    puts "eco: round $round routed in $attempt attempts, log $route_log"
     return $violations
 }
 
