@@ -195,14 +195,14 @@ $$($(1)_DIR)/6_final.odb: $$($(1)_STAMPS)/final.sha
 # GDS and layout picture
 $$($(1)_STAMPS)/gds.sha: FORCE $$($(1)_DIR)/6_final.odb
 	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_final.def \
-	    flow/partition/stream.py flow/partition/layout_picture.py $(PLATFORM_STAMP)
+	    flow/partition/stream.py flow/route_picture.py $(PLATFORM_STAMP)
 
 $$($(1)_DIR)/6_final.gds: $$($(1)_STAMPS)/gds.sha
 	@echo "GDS of $(1), log $$($(1)_DIR)/logs/6_final_gds.log"
 	@$(PYTHON) flow/partition/stream.py $$($(1)_DIR)/6_final.def $$@ $(1) > $$($(1)_DIR)/logs/6_final_gds.log 2>&1 \
 	    || { cat $$($(1)_DIR)/logs/6_final_gds.log; exit 1; }
 	@tail -1 $$($(1)_DIR)/logs/6_final_gds.log
-	@$(PYTHON) flow/partition/layout_picture.py $$@ $$($(1)_DIR)/$(1)_route.png \
+	@env $$($(1)_ENV) $(PYTHON) flow/route_picture.py $$($(1)_DIR)/6_final.def $$($(1)_DIR)/$(1)_route.png \
 	    > $$($(1)_DIR)/logs/route_picture.log 2>&1 || { cat $$($(1)_DIR)/logs/route_picture.log; exit 1; }
 
 # abstract and timing models of the routed level, one session a corner

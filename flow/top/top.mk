@@ -201,14 +201,15 @@ PARTITION_GDS   ?= $(BUILD)/$(PARTITION)/6_final.gds
 
 $(TOP_STAMPS)/gds.sha: FORCE $(TOP_BUILD)/6_final.odb $(PARTITION_GDS)
 	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/6_final.def $(PARTITION_GDS) \
-	    flow/top/stream.py flow/top/layout_picture.py $(PLATFORM_STAMP)
+	    flow/top/stream.py flow/route_picture.py $(PLATFORM_STAMP)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	@echo "GDS of $(TOP), log $(TOP_LOGS)/6_final_gds.log"
 	@env $(TOP_ENV) $(PYTHON) flow/top/stream.py $(TOP_BUILD)/6_final.def $@ $(TOP) $(PARTITION_GDS) \
 	    > $(TOP_LOGS)/6_final_gds.log 2>&1 || { cat $(TOP_LOGS)/6_final_gds.log; exit 1; }
 	@tail -1 $(TOP_LOGS)/6_final_gds.log
-	@$(PYTHON) flow/top/layout_picture.py $@ $(TOP_BUILD)/$(TOP)_route.png \
+	@env $(TOP_ENV) $(PYTHON) flow/route_picture.py $(TOP_BUILD)/6_final.def $(TOP_BUILD)/$(TOP)_route.png \
+	    $(PARTITION) $(PARTITION_GDS:.gds=.def) \
 	    > $(TOP_LOGS)/route_picture.log 2>&1 || { cat $(TOP_LOGS)/route_picture.log; exit 1; }
 
 # Hand-off views of the block, one corner a session: abstract, timing
