@@ -176,7 +176,7 @@ $$($(1)_DIR)/6_2_detail_route.odb: $$($(1)_STAMPS)/detail_route.sha
 # hold buffers on the routed database
 $$($(1)_STAMPS)/eco.sha: FORCE $$($(1)_DIR)/6_2_detail_route.odb
 	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/6_2_detail_route.odb flow/common.tcl \
-	    flow/partition/eco.tcl flow/clock_leaves.tcl $$($(1)_SDC)
+	    flow/partition/eco.tcl flow/partition/eco.py flow/clock_leaves.tcl $$($(1)_SDC)
 
 $$($(1)_DIR)/6_3_eco.odb: $$($(1)_STAMPS)/eco.sha
 	$$(call run_stage,$(1),6_3_eco,flow/partition/eco)

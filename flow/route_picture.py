@@ -13,6 +13,7 @@
 import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -145,7 +146,9 @@ def main():
         for label, count in inner_counts.items():
             counts[label] = counts.get(label, 0) + count * len(held)
 
-    sketch = os.path.splitext(picture)[0] + ".oas"
+    # The drawing is loaded into a view from a scratch file.
+    scratch = tempfile.TemporaryDirectory()
+    sketch = os.path.join(scratch.name, "sketch.oas")
     drawing.write(sketch)
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")

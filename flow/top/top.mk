@@ -176,7 +176,7 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route.sha
 define eco_stage
 $$(TOP_STAMPS)/eco_$(1)_$(2).sha: FORCE $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS)
 	@$$(PYTHON) flow/stamp.py $$@ "$$(TOP_SETTINGS) | $(5)" $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS) flow/common.tcl \
-	    flow/top/views.tcl flow/partition/eco.tcl flow/clock_leaves.tcl $$($$(TOP)_SDC)
+	    flow/top/views.tcl flow/partition/eco.tcl flow/partition/eco.py flow/clock_leaves.tcl $$($$(TOP)_SDC)
 
 $$(TOP_BUILD)/$(4).odb: $$(TOP_STAMPS)/eco_$(1)_$(2).sha
 	$$(call top_stage,$(4),flow/partition/eco,CORNERS=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_HOLD_MARGIN=5 ECO_MODES=$(1) $(5))
