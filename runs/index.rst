@@ -30,6 +30,7 @@ R15    both           make signoff  +5.8      0         +5.0       0         0  
 R16    both           make signoff  +17.9     0         +5.2       0         0      82,481      e4db664  r16_release.rst
 R17    ref_partition  clock tree    +74.4     0         +8.4       0         n/a    n/a         b35f24e  r17_recovery_trials.rst
 R18    both           make signoff  +59.5     0         +8.2       0         0      n/a         b35f24e  r18_release.rst
+R19    ref_partition  make signoff  +74.1     0         -3.1       0         n/a    n/a         f92219a  r19_release.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
@@ -39,3 +40,5 @@ first with ``SIGNOFF PASS`` at both levels; its partition repeats R13 and R15.
 R17 is a set of trials on R16's and R18's databases; its row gives the partition's tree stage as
 released in R18 (estimate). R18 failed the partition's port skew (59.0 ps at SS) and gives the
 partition's figures; its record lists the top's.
+R19 stopped in the partition's hold ECO; its row gives the routed partition before the ECO, and
+its record the partition's sign-off after the fixed ECO (setup +74.0 ps, hold +8.0 ps).
