@@ -113,11 +113,12 @@ LVS                                7 of 7
 Placed cells, cell area (um2)      34,180, 4,308.8
 =================================  ==================
 
-5. Trunk layers, third attempt
-==============================
+5. Trunk layers, third attempt (reverted)
+=========================================
 
-The top's global route now takes the trunk's layers from a route of its own
-(``flow/top/global_route.tcl``). A first global route gives the tree M5 to M7, and the six trunk
+Commit bd2021e made the top's global route take the trunk's layers from a route of its own
+(``flow/top/global_route.tcl``); commit f94890a reverts it, for the cost in setup below. A first
+global route gives the tree M5 to M7, and the six trunk
 nets other than the channel's (whose estimate is an M4 wire) keep its guides. The stage's own route
 (tree on M4 to M7) and its route repair follow, with the trunk's 21 cells locked so that the
 repair's placement cannot move them; before the save, each of the six nets gets the first route's
@@ -145,8 +146,32 @@ with 0 violations at 175,576 um (R18: 175,023 um) in 36 minutes. Each of the six
 the others 7 to 9 um on M4. Extracted at SS, 17 of the trunk's 20 loads came 1.3 to 10.4 ps
 earlier than in R18, and three later: partition 0's root by 0.3 ps, the north strip's root by
 0.6 ps and the clock divider's gate by 2.4 ps. In R18 the north strip's net was already mostly on
-M5 and M6, as the router had chosen it. The ECO, the sign-off and flat
-timing were not run on the trial.
+M5 and M6, as the router had chosen it.
+
+The top's three ECO sessions then ran on the trial's route with the new ECO scripts (12 threads):
+func at FF took two rounds and 7 hold buffers with no router violation (hold +5.4 ps), func at SS
+found nothing to repair, and the shift session was stopped unfinished. But the routed setup WNS at
+SS read +8.8 ps, against +72.6 ps at the same point of R18. The worst path ran from the input port
+``fs_side[25]`` to ``u_input/beat_side[25]``, a north strip register, through three HB4xp67 hold
+buffers where R18 had two: the stage's repair had added ``hold6669``. Its estimates had read the
+global router's own route of the trunk, with ``clknet_trunk_west_4`` on 131.7 um of M4, and so
+clocked the north strip later than the guides that the route then followed.
+
+The stage's estimates now give the six trunk nets the star model that the tree stage balanced
+them with (18.9 ohm and 0.106 fF a micron, ``clock_wires.tcl``), in place of the router's own route.
+A second trial from the same database, on 12 threads: setup +14.0 ps at SS after the route repair,
+250 hold buffers from the stage (R18: 229), and no third buffer on ``fs_side[25]``. Detailed route
+ended with 0 violations at 175,518 um in 28 minutes. Extracted before any ECO, setup at SS read
++16.5 ps, still 56 ps under R18's. The worst path ran inside the north strip, from
+``u_histogram/d_index[4]`` to ``u_histogram/d_word[20]``, and its first cell after the launching
+register was ``u_histogram/hold6128``, an HB4xp67 hold buffer of 109 ps that the stage's repair
+had added. Why the stage's hold repair wanted it, where R18's did not, was not read.
+
+Both trials held the trunk above M4, but both cost setup at SS that R18 did not lose, for a cause
+not yet found. Commit f94890a reverts the trunk's guides (bd2021e), and the second trial's estimate
+change was not committed, so the next release keeps R18's global route stage. This was the third
+attempt at fixed trunk layers. The target stays open: its best figure is R18's own route, where
+the router put ``clknet_trunk_west_4`` on M5 to M7 but for 26.0 um on M2 to M4.
 
 6. Layout pictures
 ==================
@@ -161,6 +186,6 @@ the four partition outlines, the west and east columns and the north strip.
 7. Next
 =======
 
-Release 1.2 needs one clean ``make signoff THREADS=8 RECORD=1`` on commit bd2021e or later, which
-holds the one-route-a-session ECO and the trunk's guides. Neither has run in a release, and the
-top's ECO sessions have not run on the new scripts.
+Release 1.2 needs one clean ``make signoff THREADS=8 RECORD=1`` on commit f94890a or later, which
+holds the one-route-a-session ECO and R18's global route stage. The ECO has not run in a release;
+at the top, only the trial's func FF and func SS sessions ran on it (section 5).
