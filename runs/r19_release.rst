@@ -150,7 +150,9 @@ M5 and M6, as the router had chosen it.
 
 The top's three ECO sessions then ran on the trial's route with the new ECO scripts (12 threads):
 func at FF took two rounds and 7 hold buffers with no router violation (hold +5.4 ps), func at SS
-found nothing to repair, and the shift session was stopped unfinished. But the routed setup WNS at
+found nothing to repair, and the shift session, first stopped unfinished and later run again from
+the func SS session's database, took one round and 17 hold buffers for 25 AXI inputs (hold -10.5
+to +5.4 ps at FF) with no router violation. But the routed setup WNS at
 SS read +8.8 ps, against +72.6 ps at the same point of R18. The worst path ran from the input port
 ``fs_side[25]`` to ``u_input/beat_side[25]``, a north strip register, through three HB4xp67 hold
 buffers where R18 had two: the stage's repair had added ``hold6669``. Its estimates had read the
@@ -188,4 +190,4 @@ the four partition outlines, the west and east columns and the north strip.
 
 Release 1.2 needs one clean ``make signoff THREADS=8 RECORD=1`` on commit f94890a or later, which
 holds the one-route-a-session ECO and R18's global route stage. The ECO has not run in a release;
-at the top, only the trial's func FF and func SS sessions ran on it (section 5).
+at the top, its three sessions ran on the first trunk trial's route (section 5).
