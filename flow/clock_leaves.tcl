@@ -96,7 +96,13 @@ proc split_leaf {block net pins} {
         lappend points [list $x $y]
     }
     lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [split_two $points] groups centres
+    if {[llength $pins] == 1} {
+        # A lone flop gets a buffer of its own beside it.
+        set groups  [list {} {0}]
+        set centres [list [list $driver_x $driver_y] [lindex $points 0]]
+    } else {
+        lassign [split_two $points] groups centres
+    }
     set far [expr {abs([lindex $centres 0 0] - $driver_x) + abs([lindex $centres 0 1] - $driver_y) >
                    abs([lindex $centres 1 0] - $driver_x) + abs([lindex $centres 1 1] - $driver_y) ? 0 : 1}]
     set index  [clock_split_index $block]
@@ -127,11 +133,11 @@ proc leaf_width {net pins} {
     return [half_perimeter [concat $points [list [list $driver_x $driver_y]]]]
 }
 
-# Clock nets that a buffer drives and that reach two flops or more, as a
-# dict of net to flop pins. Any level of the tree counts, not only the
+# Clock nets that a buffer drives and that reach min_flops flops or more, as
+# a dict of net to flop pins. Any level of the tree counts, not only the
 # builder's leaves: in run R15 a buffer of the east column's third level
 # drove 18 flops directly.
-proc flop_nets {block} {
+proc flop_nets {block {min_flops 2}} {
     set found {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -139,7 +145,7 @@ proc flop_nets {block} {
         if {$driver eq "NULL"} continue
         if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         set pins [leaf_flops $net]
-        if {[llength $pins] >= 2} {
+        if {[llength $pins] >= $min_flops} {
             dict set found $net $pins
         }
     }
@@ -187,17 +193,18 @@ proc flop_slew {pins} {
     return $worst
 }
 
-# Splits, in up to rounds rounds, every clock net to flops whose flops' slew
-# in the placement estimate exceeds slew_limit (ps) or whose width exceeds
-# width_limit (database units). Needs propagated clocks. Returns the number
-# of nets split.
-proc split_slow_leaves {block width_limit slew_limit rounds} {
+# Splits, in up to rounds rounds, every clock net to min_flops flops or more
+# whose flops' slew in the placement estimate exceeds slew_limit (ps) or
+# whose width exceeds width_limit (database units). A net to one flop moves
+# it to a buffer of its own. Needs propagated clocks. Returns the number of
+# nets split.
+proc split_slow_leaves {block width_limit slew_limit rounds {min_flops 2}} {
     set micron [$block getDbUnitsPerMicron]
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
         clock_leaves_estimate
         set split 0
-        dict for {net pins} [flop_nets $block] {
+        dict for {net pins} [flop_nets $block $min_flops] {
             set width [leaf_width $net $pins]
             set slew  [flop_slew $pins]
             if {$width <= $width_limit && $slew <= $slew_limit} continue
@@ -212,7 +219,7 @@ proc split_slow_leaves {block width_limit slew_limit rounds} {
     clock_leaves_estimate
     set worst 0.0
     set widest 0.0
-    dict for {net pins} [flop_nets $block] {
+    dict for {net pins} [flop_nets $block $min_flops] {
         set worst [expr {max($worst, [flop_slew $pins])}]
         set widest [expr {max($widest, [leaf_width $net $pins])}]
     }

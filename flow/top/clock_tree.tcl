@@ -349,13 +349,20 @@ estimate_with_channel -placement
 # of 16 flops over 123 um, left after one split at 80 um. Over R15's 205 nets
 # to flops, this stage's placement estimate at SS came within 8 ps of the
 # routed slew at TT wherever the net was narrower than 60 um, and up to 13 ps
-# under it on wider ones. Every net to flops, at any level, whose flops see
-# more than 45 ps at SS in the estimate or that spans more than 60 um is
-# split (clock_leaves.tcl), in up to three rounds, before the branches are
-# balanced.
-set flop_width_limit [expr {60 * $micron}]
+# under it on wider ones. In run R18 the worst pin, 58.6 ps at TT, was the
+# one flop of a third-level east-column net, 60 um from its buffer on M3
+# beside two signal nets (12.5 fF, 1.85 kohm), which the estimate gave 38.0
+# ps at SS; a net to one flop was not checked at all. Over R18's 159 nets to
+# flops, the routed slew at TT came at most 0.9 ps over the estimate at SS on
+# every net narrower than 50 um, and up to 20.6 ps over it on two wider nets
+# to one and four flops. Every net to flops, at any level and with any
+# number of flops, whose flops see more than 45 ps at SS in the estimate or
+# that spans more than 50 um is split (clock_leaves.tcl), in up to three
+# rounds, before the branches are balanced. A lone flop gets a buffer beside
+# it.
+set flop_width_limit [expr {50 * $micron}]
 set flop_slew_limit  45.0
-split_slow_leaves $block $flop_width_limit $flop_slew_limit 3
+split_slow_leaves $block $flop_width_limit $flop_slew_limit 3 1
 
 # ----------------------------------------------------------------------------
 # Arrivals
@@ -678,7 +685,7 @@ global_connect
 # ----------------------------------------------------------------------------
 estimate_with_channel -placement
 report_corner_slack $timing "after setup repair"
-split_slow_leaves $block $flop_width_limit $flop_slew_limit 0
+split_slow_leaves $block $flop_width_limit $flop_slew_limit 0 1
 report_balance $balance "after setup repair"
 report_clock_tree $clocks
 report_paths $timing
