@@ -150,18 +150,18 @@ point in ``u_partition0``. The sums add two worst points that lie at different p
 Power at TT at full input rate is listed below. It is the mean over the sign-off workload's
 sustained stream, from its first beat to its last (195 to 2,028 ns of the run), in which a beat
 arrives in every cycle. The block has one supply, so ``VDD`` and ``VSS`` carry the same current,
-about 236 mA each at 0.7 V, and the chip grid should be sized for it.
+about 236 mA each at 0.7 V (165.1 mW), and the chip grid should be sized for it.
 
 ================================  =====  =========  ==========  =====
 Part                              Count  Each (mW)  Total (mW)  Run
 ================================  =====  =========  ==========  =====
-``fakeram7_128x64``               64     1.20       76.96       R18
-``fakeregfile_128x64``            8      1.20       9.61        R18
-Partition logic                   4      17.26      69.04       R18
-Of it, the partition clock tree   4      4.55       18.19       R18
-Top logic, clock tree included    1      9.65       9.65        R18
-Of it, the top clock tree         1      3.26       3.26        R18
-Block                                               165.26      R18
+``fakeram7_128x64``               64     1.20       76.95       R20
+``fakeregfile_128x64``            8      1.20       9.61        R20
+Partition logic                   4      17.21      68.84       R20
+Of it, the partition clock tree   4      4.52       18.10       R20
+Top logic, clock tree included    1      9.68       9.68        R20
+Of it, the top clock tree         1      3.22       3.22        R20
+Block                                               165.09      R20
 ================================  =====  =========  ==========  =====
 
 The macros count 1.2 mW each, the specification's full-load figure, because the kit's macro
@@ -169,10 +169,9 @@ power is a placeholder. Over the whole workload run, 18.5 us in which beats arri
 cycles, the block drew 106.8 mW (R16). Glitch power is left out, since the activity comes from a
 simulation without cell delays, and leakage is taken at TT only.
 
-The static drop at that power is 0.49% on ``VDD`` and 0.51% on ``VSS`` in the partition (R18,
-limit 0.75%) and 1.75% and 2.21% at the top (R18, limit 2.25%), the top's worst at the
-partitions' centre line. Commit ba40cf6 moves the top's M7 supply pairs onto that line, which cut
-the top's figures to 1.48% and 1.64% on R16's layout (R17); no routed run has it yet.
+The static drop at that power is 0.49% on ``VDD`` and 0.51% on ``VSS`` in the partition (R20,
+limit 0.75%) and 1.62% and 1.61% at the top (R20, limit 2.25%). The top's M7 supply pairs run
+over the partitions' centre line, where the drop of R18's grid (1.75% and 2.21%) was worst.
 
 6. Clocks
 =========

@@ -31,6 +31,7 @@ R16    both           make signoff  +17.9     0         +5.2       0         0  
 R17    ref_partition  clock tree    +74.4     0         +8.4       0         n/a    n/a         b35f24e  r17_recovery_trials.rst
 R18    both           make signoff  +59.5     0         +8.2       0         0      n/a         b35f24e  r18_release.rst
 R19    ref_partition  make signoff  +74.1     0         -3.1       0         n/a    n/a         f92219a  r19_release.rst
+R20    both           make signoff  +47.4     0         +4.6       0         0      82,507      0b5f890  r20_release.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
@@ -42,3 +43,5 @@ released in R18 (estimate). R18 failed the partition's port skew (59.0 ps at SS)
 partition's figures; its record lists the top's.
 R19 stopped in the partition's hold ECO; its row gives the routed partition before the ECO, and
 its record the partition's sign-off after the fixed ECO (setup +74.0 ps, hold +8.0 ps).
+R20 is release 1.2, with ``SIGNOFF PASS`` at both levels, and gives the top's figures; its
+partition repeats R19's after the fixed ECO.
