@@ -19,23 +19,31 @@ tables stay in the build folder.
 1. Against R16 and R18
 ======================
 
-=========================  =======  =======  =======  ========================================
-Hold buffers               R16      R18      R20      Main change
-=========================  =======  =======  =======  ========================================
-Partition, macro input     3,633    n.l.     811      bank macros' clock buffer, tree margin
-Partition, scan shift      n.l.     n.l.     527
-Partition, all             5,812    1,987    1,664    tree margin 10 ps, kit's hold cells
-Top, input port            1,926    1,723    2,182    see below
+=========================  =======  =======  =======
+Hold buffers               R16      R18      R20
+=========================  =======  =======  =======
+Partition, macro input     3,633    1,135    811
+Partition, scan shift      1,264    520      527
+Partition, register        139      57       52
+Partition, input port      776      275      274
+Partition, all             5,812    1,987    1,664
+Top, macro input           77       70       97
+Top, scan shift            312      311      375
+Top, register              37       37       55
+Top, input port            1,926    1,723    2,182
+Top, partition pin         510      493      448
 Top, all                   2,862    2,634    3,157
-Block                      26,110   10,582   9,813    target at most 12,900
-=========================  =======  =======  =======  ========================================
+Block                      26,110   10,582   9,813
+=========================  =======  =======  =======
 
-(n.l.: not listed in this form in that run's records.) The top's input-port buffers rose by 459
-against R18, 488 of them in the hold stage's func session at FF (``5_2_hold``: 1,946 against
-1,458), at 1.81 buffers a chain against 1.48. The top's tree stage changed between the two runs
-(lone flops and nets over 50 um split, ``runs/r20_release.rst``, section 1), and the partition's
-views changed with its own tree stage. Which of the two moved the input ports' hold need was not
-read.
+R16's figures come from ``runs/census_r16.rst`` and R18's from the same step of that run. The
+partition's fell with the tree stage's margin of 10 ps in place of 15, the kit's hold cells, and a
+BUFx12 at each bank macro's clock (``runs/r17_recovery_trials.rst``); the block is under the target
+of 12,900. The top's input-port buffers rose by 459 against R18; its hold stage's func session at FF
+put in 488 more than R18's (``5_2_hold``: 1,946 against 1,458), at 1.81 buffers a chain against
+1.48. The top's tree stage changed between the two runs (lone flops and nets over 50 um split,
+``runs/r20_release.rst``, section 1), and the partition's views changed with its own tree stage.
+Which of the two moved the input ports' hold need was not read.
 
 Without their chains, 381 of the partition's 1,446 chains and 593 of the top's 2,014 would pass
 hold at FF (sections 2 and 3, column Pass). As in R16, the estimate takes off the buffers' cell
