@@ -332,3 +332,8 @@ include flow/checks.mk
 include flow/exit.mk
 include flow/handoff.mk
 include flow/bumps.mk
+
+# ============================================================================
+# ECO 1 on the routed top
+# ============================================================================
+include eco/eco.mk

@@ -14,7 +14,7 @@ worked through it for ordinary operation, for limits, errors and mode changes, a
 of area, pins, timing and power. Each fault below was shown by a failing case. The fix is now part
 of the Reference Builder Specification, whose sections the fix column names. A second reading of
 the plan added the cases R13 to R18. Row R19 is a later change to the RTL, entered with the
-sign-off items that gave its reason.
+sign-off items that gave its reason. Row R20 comes from the review of ECO 1 (spec section 10).
 
 The last column names a test or run that has passed and shows the fix. R09 is the sign-off run of
 the routed partition and R12 that of the routed top, each with the check or bench test that shows
@@ -188,6 +188,19 @@ sign-off, and medium where it would give wrong results in some operating case.
      - R13: ``SIGNOFF PASS``, the RTL comparison included (3,629 of 3,722 registers proved,
        93 compare points on 20,000 random cycles). ``gatesim`` on the R12 netlists, RTL of
        e8c2a44: 18 of 18 runs from four start states.
+   * - R20
+     - With ECO 1 and a swap pending, a swap tied to counted updates fails in two ways. If
+       region-15 cycles were removed ahead of the histogram, a tile with row 4 in region 15 would
+       empty the update pipeline by output cycle 35, the idle case would take the swap there, and
+       rows 0 to 3 and 5 to 31 would count in different copies. If the swap waited for a counted
+       first cycle, a tile whose row 0 is in region 15 would count entirely in the old copy and
+       the swap would slip to the next tile.
+     - medium
+     - The swap keys on the tile's first output cycle (``count_valid`` and ``count_first``),
+       counted or not. A region-15 update runs through the update pipeline and is dropped only at
+       the macro write, so it stays in flight as in release 1.2 (spec 2.8, case 3).
+     - ECO bench, ``test=eco1``, a tile whose first output cycle is region 15 with a swap
+       pending: passes on the patched RTL and, in ``gatesim``, on the ECO's netlist (R21).
 
 No row has an open part.
 

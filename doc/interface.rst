@@ -113,14 +113,16 @@ as zero and ignore writes.
 ==========  ===============  ======  ===============================================================
 Offset      Register         Access  Function
 ==========  ===============  ======  ===============================================================
-0x000       ``ID``           RO      0x5242 in 31:16, revision 0x01 in 15:8, positions per cycle
-                                     (4 x ``LANES``) in 7:0
+0x000       ``ID``           RO      0x5242 in 31:16, revision in 15:8 (0x01 in release 1.2, 0x02
+                                     with ECO 1), positions per cycle (4 x ``LANES``) in 7:0
 0x004       ``CONTROL``      RW      trim select and bin shift, loaded at a tile's first beat
 0x008       ``COMMAND``      WO      swap and clear requests, reads as zero
 0x00C       ``STATUS``       RO      histogram and working state
 0x010       ``ERRORS``       RW      dropped tiles; any write clears it and ``STATUS.tile_error``
 0x1000 to   ``HISTOGRAM``    RO      counter (region, bin) of the frozen copy at
-0x1FFC                               0x1000 + 4 x (64 x region + bin)
+0x1FFC                               0x1000 + 4 x (64 x region + bin). With ECO 1 the counters of
+                                     region 15 (0x1F00 to 0x1FFC) read zero after a clear and stay
+                                     zero.
 ==========  ===============  ======  ===============================================================
 
 The fields of ``CONTROL`` are listed below. Each byte is written only where its strobe is set.
@@ -184,8 +186,8 @@ same ``aclk`` cycle                        the written value.
 ``CONTROL`` write in the cycle of a        Loaded at the next tile, not this one.
 tile's first beat
 ``CONTROL`` written twice before a load    The later value is loaded.
-Swap while counting                        Pending until the next tile's first count or an idle
-                                           histogram. No count of a tile is split over copies.
+Swap while counting                        Pending until the next tile's first output cycle or an
+                                           idle histogram. No count of a tile is split over copies.
 Swap while a clear runs                    Pending until the clear ends.
 Swap while already pending                 No further effect: one swap.
 Clear while a clear runs                   Ignored.

@@ -38,6 +38,10 @@ Compare lanes ``LANES``                   4 (3 also supported by the RTL)
 Macros                                    64 ``fakeram7_128x64``, 8 ``fakeregfile_128x64``
 ========================================  ===================================
 
+The specification describes release 1.2 and its ECO 1. ECO 1 changes only the histogram and the
+``ID`` register of the top (section 10). Where a rule differs, the release 1.2 rule is given first
+and the ECO 1 case after it.
+
 2. Data Flow
 ============
 
@@ -179,6 +183,11 @@ the counting copy. The region of an output cycle is the region code of the die-0
 (row c / 8), held in a 32-entry table for each tile buffer. A tile therefore gives 256 counts, one
 for each output cycle.
 
+With ECO 1, region 15 is not counted. The code 15 marks the area outside every care area, and an
+output cycle whose region is 15 adds no count. A tile then gives one count for each output cycle
+whose region is 0 to 14, the same counts as in release 1.2. The counters of region 15 read zero
+after a clear and stay zero.
+
 The histogram has 16 regions x 64 bins of 32-bit counters in each of two copies. A counter stops at
 its maximum value (0xFFFFFFFF) and does not wrap. One copy counts while the other is frozen, so that
 the host can read and clear it. Each copy is four ``fakeregfile_128x64`` macros of 128 words. Word
@@ -188,10 +197,17 @@ update is a read-modify-write that carries its copy and counter index, and back-
 one counter are forwarded, so every count is kept.
 
 A swap is requested by a write of ``COMMAND.swap`` and is held pending. A pending swap takes effect
-when no clear is running and either of the following holds.
+when no clear is running and one of the following holds.
 
 1. The first count of a tile arrives. That tile and the following ones count in the new copy.
 2. The histogram is idle: no tile's output is in progress and no update is in flight.
+3. With ECO 1, case 1 applies to the first output cycle of a tile in place of its first count. That
+   cycle takes the swap also when its region is 15 and it adds no count. The rest of the tile and
+   the following tiles count in the new copy. No later output cycle of the tile takes a swap.
+
+With ECO 1 an update of region 15 still passes through the update pipeline, macro read and
+forwarding included, and is dropped at the macro write. It is in flight for case 2 and for window
+reads until then, so the timing of swaps and window reads is that of release 1.2.
 
 The frozen copy after a swap therefore holds every count of every tile whose output ended before
 the swap, and a host can read the final counts while the input is idle.
@@ -442,3 +458,31 @@ Partition utilization, placed       50.3%                       R01
 Partition utilization, routed       54%                         R04
 Top rows, west, east, north         8.5%, 9.1%, 13.8% placed    R02
 ==================================  ==========================  ==================================
+
+10. ECO 1
+=========
+
+ECO 1 is the block's first functional ECO after release 1.2 and is made at the top level only.
+It stops the counting of region 15 (section 2.8) and raises the revision in ``ID`` bits 15:8. The
+change is an ECO on the routed top database of release 1.2, and the partition, its four copies and
+their views are not touched. The RTL of release 1.2 stays in ``rtl/``. The ECO's changes to the
+RTL, the model and the testbench are a patch in ``eco/`` that the build applies to a copy, so the
+build makes both designs.
+
+ECO 1 is compared with release 1.2 below.
+
+===================================  =====================  ==================================
+Item                                 Release 1.2            ECO 1
+===================================  =====================  ==================================
+Output cycle whose region is 15      one count              no count
+Counters of region 15                counted                zero after a clear, and stay zero
+Counts of regions 0 to 14            section 2.8            unchanged
+Swap at a tile's first output cycle  case 1 of section 2.8  also when not counted (case 3)
+Swap with the histogram idle         case 2 of section 2.8  unchanged
+Timing of swaps and window reads     section 2.8            unchanged
+``ID`` bits 15:8 (revision)          0x01                   0x02
+Output stream                        section 2.6            unchanged
+Latency L                            17                     17
+Throughput                           16 positions a cycle   16 positions a cycle
+``ref_partition`` and its views      release 1.2            unchanged
+===================================  =====================  ==================================

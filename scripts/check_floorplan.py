@@ -132,8 +132,11 @@ def grow(box, x, y):
     return (box[0] - x, box[1] - y, box[2] + x, box[3] + y)
 
 
+# Fill is left out, so that a filled, routed database is judged like a
+# placed one.
 def std_cells(block):
-    return [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    return [inst for inst in block.getInsts()
+            if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 
 
 def bus_index(name):
@@ -263,14 +266,15 @@ def check_layers(level, limit):
             continue
         wire = net.getWire()
         if wire is not None:
-            shapes = odb.dbWireShapeItr()
-            shape = odb.dbShape()
-            shapes.begin(wire)
-            while shapes.next(shape):
-                layer = shape.getTechLayer()
+            decoder = odb.dbWireDecoder()
+            decoder.begin(wire)
+            step = decoder.next()
+            while step != odb.dbWireDecoder.END_DECODE:
+                layer = decoder.getLayer()
                 if layer is not None and layer.getRoutingLevel() > top:
                     problems.append(f"{net.getName()} wire on {layer.getName()}")
                     break
+                step = decoder.next()
         for swire in net.getSWires():
             for box in swire.getWires():
                 layer = box.getTechLayer()

@@ -37,6 +37,12 @@ step bench_partition signoff_step "$LOGS/bench_partition" signoff/ref_partition.
 step bench_top    signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ref_builder.ci
 
+# ECO 1: the patch applied to a copy, and the patched bench
+step eco1_src     make eco1-src test-eco1-src
+step eco1_model   bash -c "cd build/eco1/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py"
+step bench_eco1   signoff_step "$LOGS/bench_eco1" signoff/ref_builder_eco1.toml \
+    --only lock,design,bench --out build/signoff/ref_builder_eco1.ci
+
 # ----------------------------------------------------------------------------
 # Flow and own checks
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : both levels to GDS, sign-off and own checks
+# signoff.sh : both levels and ECO 1 to GDS, sign-off and own checks
 # ============================================================================
 # Each step runs even when an earlier one failed, so that one run shows every
 # miss. A step that needs a missing result fails. The last lines give each
@@ -36,44 +36,56 @@ signoff_level() {
 }
 
 # ----------------------------------------------------------------------------
-# Partition layout, then its sign-off beside the top's layout
+# Partition layout, then its sign-off beside the top's layout and ECO 1
 # ----------------------------------------------------------------------------
-# The top reads only the partition's views, and the top's levels check reads
-# the partition's sign-off, which ends well before the top's layout.
+# The top reads only the partition's views, and the ECO's levels check reads
+# the partition's sign-off, which ends well before the ECO's layout. The ECO
+# starts from the base top's routed database, so the base's GDS and views
+# are written beside it.
 step partition_layout make ref_partition-gds ref_partition-views THREADS="$THREADS"
 step_beside signoff_partition signoff_level ref_partition "$BESIDE_THREADS"
-step top_layout make ref_builder-gds ref_builder-views THREADS="$TOP_THREADS"
+step top_layout make ref_builder-route eco1-synth THREADS="$TOP_THREADS"
+step_beside top_views make ref_builder-gds ref_builder-views THREADS="$BESIDE_THREADS"
+step eco_layout make eco1-gds eco1-views THREADS="$TOP_THREADS"
 join_steps
+step eco_pins make eco1-check-pins
 
 # ----------------------------------------------------------------------------
-# Top sign-off beside the own checks
+# Sign-off of the top with ECO 1 beside the own checks
 # ----------------------------------------------------------------------------
-step_beside signoff_top signoff_level ref_builder "$TOP_THREADS"
-step flat_timing      make flat-timing THREADS=2
-step level_skew       make level-skew THREADS=2
-step throughput       make throughput-latency THREADS=2
-step instances        make instance-count
+# The released top is the ECO's. The base top's own sign-off is left out of
+# the run: the frozen check compares the ECO's layout with the base's routed
+# database, which the same commit rebuilds exactly.
+ECO=build/eco1
+step_beside signoff_top signoff_level ref_builder_eco1 "$TOP_THREADS"
+step flat_timing      make flat-timing THREADS=2 FLAT_TOP_DIR=$ECO FLAT_DIR=$ECO/flat_timing
+step level_skew       make level-skew THREADS=2 FLAT_TOP_DIR=$ECO FLAT_DIR=$ECO/flat_timing
+step throughput       python3 scripts/throughput_latency.py --config signoff/ref_builder_eco1.toml \
+                      --top-final $ECO/6_final.v --top-synth $ECO/1_synth.v \
+                      --partition-final build/ref_partition/6_final.v --partition-synth build/ref_partition/1_synth.v \
+                      --jobs 2 --out $ECO/exit_checks/throughput_latency
+step instances        make instance-count TOP_RESULTS=$ECO EXIT_DIR=$ECO/exit_checks
 step mutant_proofs    make mutant-proofs
-step floorplan        make check-floorplan-partition check-floorplan-top THREADS=2
+step floorplan        make check-floorplan-partition eco1-check-floorplan THREADS=2
 step scan_partition   python3 scripts/scan_shift.py --netlist build/ref_partition/6_final.v
-step scan_top         python3 scripts/scan_shift.py --netlist build/ref_builder/6_final.v --expect-chains 4 \
+step scan_top         python3 scripts/scan_shift.py --netlist $ECO/6_final.v --expect-chains 4 \
                       --lef build/ref_partition/views_final/ref_partition.lef
 step slvt_partition   python3 scripts/slvt_share.py build/ref_partition/6_final.v --top ref_partition
-step slvt_top         python3 scripts/slvt_share.py build/ref_builder/6_final.v --top ref_builder
-step xprop            python3 scripts/xprop_reset.py
+step slvt_top         python3 scripts/slvt_share.py $ECO/6_final.v --top ref_builder
+step xprop            python3 scripts/xprop_reset.py --rtl $ECO/src/rtl --output $ECO/xprop
 join_steps
 step buffer_census    make buffer-census THREADS=4
 
 # ----------------------------------------------------------------------------
 # Hand-off views from the signed-off databases
 # ----------------------------------------------------------------------------
-step handoff          make handoff THREADS="$TOP_THREADS"
-step withdrawn        make check-withdrawn-all HANDOFF=1
+step handoff          make handoff THREADS="$TOP_THREADS" HANDOFF_TOP=$ECO HANDOFF_SIGNOFF=build/signoff/ref_builder_eco1
+step withdrawn        make check-withdrawn-all HANDOFF=1 TOP_RESULTS=$ECO
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-for level in ref_partition ref_builder; do
+for level in ref_partition ref_builder_eco1; do
     verdict=$(tail -n 1 "$LOGS/$level.verdict" 2>/dev/null)
     echo "$level: ${verdict:-no verdict}"
 done

@@ -50,11 +50,11 @@ class CheckError(Exception):
 # ============================================================================
 # Build and run
 # ============================================================================
-def rtl_files():
-    result = subprocess.run([sys.executable, os.path.join("flow", "rtl_files.py"), "rtl", "ref_builder"],
+def rtl_files(folder="rtl"):
+    result = subprocess.run([sys.executable, os.path.join("flow", "rtl_files.py"), folder, "ref_builder"],
                             cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0 or not result.stdout.split():
-        raise CheckError(f"flow/rtl_files.py rtl ref_builder: {result.stderr.strip() or 'no files'}")
+        raise CheckError(f"flow/rtl_files.py {folder} ref_builder: {result.stderr.strip() or 'no files'}")
     return result.stdout.split()
 
 
@@ -270,6 +270,8 @@ def main():
                              "passes only if the check reports an X")
     parser.add_argument("--output", default=os.path.join("build", "xprop"),
                         help="work folder below the repository (default build/xprop)")
+    parser.add_argument("--rtl", default="rtl",
+                        help="RTL folder below the repository, for example build/eco1/src/rtl (default rtl)")
     arguments = parser.parse_args()
 
     start = time.monotonic()
@@ -277,7 +279,7 @@ def main():
         status = self_test(arguments.output)
     else:
         try:
-            failed, _ = check(source_files(rtl_files()), arguments.output)
+            failed, _ = check(source_files(rtl_files(arguments.rtl)), arguments.output)
             status = 1 if failed else 0
         except (CheckError, OSError) as error:
             print(f"FAIL: {error}")
