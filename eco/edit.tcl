@@ -89,8 +89,10 @@ proc cut_d {inst name} {
     return [list $old $net]
 }
 
+# The global router follows every change from here on, new nets among them.
 remove_fillers
 set start_count [llength [$block getInsts]]
+global_route -start_incremental
 
 # Region 15: d_valid <= c_valid & (c_index[9:6] != 15)
 # The flops give only QN, so region 15 is a zero on all four, and their OR
@@ -211,7 +213,6 @@ puts "eco: [llength $added] cells added, [expr {[llength [$block getInsts]] - $s
 # ----------------------------------------------------------------------------
 # Route of the touched nets
 # ----------------------------------------------------------------------------
-global_route -start_incremental
 set touched {}
 foreach inst $added {
     foreach iterm [$inst getITerms] {

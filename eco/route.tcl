@@ -45,6 +45,21 @@ proc named_nets {block path pattern} {
     return $nets
 }
 
+# Every net that the edit touched must have its wire. A net that the global
+# router was not told of gets none, and the detailed router reports nothing.
+proc unrouted_nets {block path} {
+    set stream [open $path]
+    set unrouted {}
+    foreach name [split [string trim [read $stream]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            lappend unrouted $name
+        }
+    }
+    close $stream
+    return $unrouted
+}
+
 # Writes OUTPUT.odb and the state "done", or OUTPUT_work.odb and "again".
 proc route_session {block output attempt} {
     set rules {}
@@ -80,6 +95,11 @@ proc route_session {block output attempt} {
             puts "eco: violations on [dict size $nets] nets: [dict keys $nets]"
         }
     }
+    set unrouted [unrouted_nets $block $::reports/${output}_nets.txt]
+    if {!$failed && [llength $unrouted]} {
+        error "eco: [llength $unrouted] touched nets have no wire after the route: [lrange $unrouted 0 9]"
+    }
+
     set state $::results/$output.route_state
     if {$failed || [dict size $nets] || ($violations > 0)} {
         if {![dict size $nets]} {
