@@ -22,6 +22,12 @@ table, and the release run R16 (both levels rebuilt by ``make signoff``, ``SIGNO
 in the clock table. Timing figures rest on the macros' typical-only timing views, and power and IR
 figures on the macros' placeholder power views, so all of them are estimates.
 
+ECO 1 (specification, section 10) changes only the top's histogram and ``ID`` register. A block
+built with it reads revision 0x02 in ``ID`` bits 15:8, and its region-15 counters stay zero. The
+ECO keeps the top's ports, pins, pin order, outline, clock tree and placement, and adds 13 cells
+(run R21, a trial on the top of R20). Its hand-off views are written from the ECO's top, with the
+same abstract pins and pin order file as release 1.2's.
+
 1. Outline
 ==========
 

@@ -21,12 +21,13 @@ ECO1_TREES    := rtl tb model tests
 # The copy holds rtl/, tb/, model/ and tests/ with the patch applied. A hunk
 # that does not apply exactly, without fuzz, stops make.
 $(ECO1_STAMPS)/src.sha: FORCE
-	@$(PYTHON) flow/stamp.py $@ "eco1" $(ECO1_PATCH) $(shell find $(ECO1_TREES) -type f)
+	@$(PYTHON) flow/stamp.py $@ "eco1" $(ECO1_PATCH) $(shell find $(ECO1_TREES) -type f -not -path '*/__pycache__/*')
 
 $(ECO1_SRC)/patched: $(ECO1_STAMPS)/src.sha
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)
 	@cp -r $(ECO1_TREES) $(ECO1_SRC)/
+	@find $(ECO1_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	@cd $(ECO1_SRC) && patch -p1 -F0 --batch --forward --no-backup-if-mismatch -r - \
 	    < $(abspath $(ECO1_PATCH)) > patch.log 2>&1 || { cat patch.log; echo "eco1: the patch does not apply"; exit 1; }
 	@sed -n 's/^patching file //p' $(ECO1_SRC)/patch.log > $@

@@ -32,6 +32,7 @@ R17    ref_partition  clock tree    +74.4     0         +8.4       0         n/a
 R18    both           make signoff  +59.5     0         +8.2       0         0      n/a         b35f24e  r18_release.rst
 R19    ref_partition  make signoff  +74.1     0         -3.1       0         n/a    n/a         f92219a  r19_release.rst
 R20    both           make signoff  +47.4     0         +4.6       0         0      82,507      0b5f890  r20_release.rst
+R21    ref_builder    ECO 1 trials  +44.4     0         +4.5       0         0      82,508      4a7c377  r21_eco1_trials.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
@@ -45,3 +46,5 @@ R19 stopped in the partition's hold ECO; its row gives the routed partition befo
 its record the partition's sign-off after the fixed ECO (setup +74.0 ps, hold +8.0 ps).
 R20 is release 1.2, with ``SIGNOFF PASS`` at both levels, and gives the top's figures; its
 partition repeats R19's after the fixed ECO.
+R21 is a set of three ECO 1 trials on R20's routed top; its row gives the third trial's top with the
+ECO, signed off with ``signoff/ref_builder_eco1.toml``.

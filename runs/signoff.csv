@@ -16,6 +16,23 @@ ref_builder,setup_slack_ns,0.047352
 ref_builder,synth_cells,12381
 ref_builder,timed_endpoints,15374
 ref_builder,wire_length_um,175770
+ref_builder_eco1,bench_cycles,18483
+ref_builder_eco1,bench_latency_cycles,17
+ref_builder_eco1,bench_positions_per_cycle_per_lane,4
+ref_builder_eco1,bench_stream_end_ns,2028
+ref_builder_eco1,bench_stream_start_ns,195
+ref_builder_eco1,cell_area_um2,2326.46
+ref_builder_eco1,core_area_um2,108444
+ref_builder_eco1,die_area_um2,108464
+ref_builder_eco1,excepted_endpoints,0
+ref_builder_eco1,exceptions,2
+ref_builder_eco1,hold_slack_ns,0.004505
+ref_builder_eco1,period_ns,1
+ref_builder_eco1,power_mw,165.082
+ref_builder_eco1,setup_slack_ns,0.044361
+ref_builder_eco1,synth_cells,12068
+ref_builder_eco1,timed_endpoints,15374
+ref_builder_eco1,wire_length_um,176086
 ref_partition,bench_cycles,18483
 ref_partition,bench_latency_cycles,17
 ref_partition,bench_positions_per_cycle_per_lane,4
