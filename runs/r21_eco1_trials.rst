@@ -185,14 +185,19 @@ CI ran at commit 4a7c377 in a fresh clone with an empty ``HOME``: 20 of 20 steps
 the patch step and its stale-patch case, the patched model's tests and the ECO configuration's
 ``lock,design,bench``. Its steps took 28 minutes together, beside the sign-off run with ``--record``.
 
-5. Not run
-==========
+5. Hand-off, and what has not run
+=================================
+
+The hand-off was written from the trial's top once, as ``make signoff`` writes it
+(``HANDOFF_TOP=build/eco1``): 13 files read back in 293 seconds, and the withdrawn-macro check
+passed with the hand-off among its 23 inputs. ``make signoff`` itself was started on the trial's
+build folder, passed its first three steps (every stage up to date) and was stopped while the
+partition's sign-off ran, so the run as a whole has not been tried.
 
 The release run of ECO 1 has not run: one ``make signoff RECORD=1`` from an empty build folder,
-which builds the base, the ECO and the hand-off views from the ECO's top. The hand-off was not
-written from the trial. The time that ``make signoff`` takes with the ECO is estimated from the
-stages' times here and in R20, not measured. The ECO's stages took 34 minutes on 8 threads here
-(edit and route 25, hold sessions 4, fill and timing 2, GDS and pictures 1, views 2), and about 30
-are expected on 12. The base top's GDS and views are written beside the ECO, and the base top's own
-sign-off (27 minutes in R20) leaves the run, so about 335 minutes are expected against R20's 309.
-
+which builds the base, the ECO and the hand-off views from the ECO's top. Its time is estimated
+from the stages' times here and in R20, not measured. The ECO's stages took 34 minutes on 8
+threads here (edit and route 25, hold sessions 4, fill and timing 2, GDS and pictures 1, views 2),
+and about 30 are expected on 12. The base top's GDS and views are written beside the ECO, and the
+base top's own sign-off (27 minutes in R20) leaves the run, so about 335 minutes are expected
+against R20's 309.
