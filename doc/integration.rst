@@ -13,14 +13,16 @@ FF, netlist, SPEF, SDC and pin order file (``ref_builder.pins``) from the routed
 function is given in the Reference Builder Specification, and the ports, registers and sequences
 in the Reference Builder Interface.
 
-The block is signed off in the release run R16. Every figure below names its run. R09 is the
-routed partition and R12 the routed top, and most figures are read from their sign-off reports. Both runs were built
-before the RTL change entered as R19 in the Reference Builder Review. The later runs R13 (the
-partition rebuilt on that change, ``SIGNOFF PASS``) and R14 (the top of R12 with ECO sessions,
-``SIGNOFF OPEN`` on port skew at FF) are given where their figures differ, in the boundary
-table, and the release run R16 (both levels rebuilt by ``make signoff``, ``SIGNOFF PASS`` at both)
-in the clock table. Timing figures rest on the macros' typical-only timing views, and power and IR
-figures on the macros' placeholder power views, so all of them are estimates.
+Release 1.1 was signed off in the run R16 and release 1.2 in the run R20. Every figure below names
+its run. The power figures are R20's, and most others come from earlier runs that have not been read
+again for release 1.2. R09 is the routed partition and R12 the routed top, and most figures are read
+from their sign-off reports. Both runs were built before the RTL change entered as R19 in the
+Reference Builder Review. The later runs R13 (the partition rebuilt on that change, ``SIGNOFF
+PASS``) and R14 (the top of R12 with ECO sessions, ``SIGNOFF OPEN`` on port skew at FF) are given
+where their figures differ, in the boundary table, and the release run R16 (both levels rebuilt by
+``make signoff``, ``SIGNOFF PASS`` at both) in the clock table. Timing figures rest on the macros'
+typical-only timing views, and power and IR figures on the macros' placeholder power views, so all
+of them are estimates.
 
 ECO 1 (specification, section 10) changes only the top's histogram and ``ID`` register. A block
 built with it reads revision 0x02 in ``ID`` bits 15:8, and its region-15 counters stay zero. The
