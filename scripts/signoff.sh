@@ -10,8 +10,8 @@ cd "$(dirname "$0")/.."
 
 # Thread counts are pinned, since the router's result depends on them. The
 # partition's layout keeps 8, with which its releases have repeated exactly.
-# The top's layout and sign-off take 12, and the partition's sign-off 3
-# beside them, on a machine of 15 cores.
+# The top's layout, the ECO and its sign-off take 12, and the partition's
+# sign-off and the base top's views 3 beside them, on a machine of 15 cores.
 THREADS=${THREADS:-8}
 TOP_THREADS=${TOP_THREADS:-12}
 BESIDE_THREADS=${BESIDE_THREADS:-3}
@@ -53,9 +53,9 @@ step eco_pins make eco1-check-pins
 # ----------------------------------------------------------------------------
 # Sign-off of the top with ECO 1 beside the own checks
 # ----------------------------------------------------------------------------
-# The released top is the ECO's. The base top's own sign-off is left out of
-# the run: the frozen check compares the ECO's layout with the base's routed
-# database, which the same commit rebuilds exactly.
+# The released top is the ECO's, so the base top's own sign-off is left out
+# of the run. The ECO's frozen check compares its layout with the base's
+# routed database.
 ECO=build/eco1
 step_beside signoff_top signoff_level ref_builder_eco1 "$TOP_THREADS"
 step flat_timing      make flat-timing THREADS=2 FLAT_TOP_DIR=$ECO FLAT_DIR=$ECO/flat_timing
