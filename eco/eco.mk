@@ -83,6 +83,33 @@ $(ECO1_DIR)/7_1_edit.odb: $(ECO1_STAMPS)/edit.sha
 	@cat $(ECO1_REPORTS)/7_1_edit_cells.txt
 
 # ----------------------------------------------------------------------------
+# Setup check and repair on the extracted route
+# ----------------------------------------------------------------------------
+# Func and shift at SS, a session each: a miss gets one repair of the ECO's
+# own cells and nets (every start cell is dont_touch), a route, and a second
+# check that must pass. Without a miss the edited database passes unchanged.
+# ECO1_SETUP_MARGIN (ps) and ECO1_SETUP_SCOPE serve the stage's test.
+ECO1_SETUP_MARGIN := 0
+ECO1_SETUP_SCOPE  := all
+ECO1_SETUP_ENV     = ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO_SETUP_SCOPE=$(ECO1_SETUP_SCOPE) CORNERS=ss
+
+$(ECO1_STAMPS)/setup.sha: FORCE $(ECO1_DIR)/7_1_edit.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(ECO1_SETTINGS) | $(ECO1_SETUP_ENV)" $(ECO1_DIR)/7_1_edit.odb $(PARTITION_LIBS) \
+	    flow/common.tcl flow/top/views.tcl eco/setup.tcl eco/setup.py eco/route.tcl $($(TOP)_SDC)
+
+$(ECO1_DIR)/7_1_setup.odb: $(ECO1_STAMPS)/setup.sha
+	@mkdir -p $(ECO1_REPORTS) $(ECO1_LOGS)
+	@echo "7_1_setup of eco1, log $(ECO1_LOGS)/7_1_setup.log"
+	@start=$$(date +%s); \
+	env $(ECO1_ENV) $(ECO1_SETUP_ENV) ECO_INPUT=7_1_edit ECO_OUTPUT=7_1_setup \
+	    $(PYTHON) eco/setup.py > $(ECO1_LOGS)/7_1_setup.log 2>&1 || { tail -40 $(ECO1_LOGS)/7_1_setup.log; exit 1; }; \
+	! grep "^\[ERROR\|^Error: " $(ECO1_LOGS)/7_1_setup.log || exit 1; \
+	echo "7_1_setup of eco1: $$(( $$(date +%s) - start )) s"
+	@cat $(ECO1_REPORTS)/7_1_setup_setup.txt
+
+eco1-setup: $(ECO1_DIR)/7_1_setup.odb
+
+# ----------------------------------------------------------------------------
 # Timing repair on the extracted route
 # ----------------------------------------------------------------------------
 # The base top's hold ECO, one corner and mode a session, on the edited
@@ -104,7 +131,7 @@ $$(ECO1_DIR)/$(4).odb: $$(ECO1_STAMPS)/$(4).sha
 	@cat $$(ECO1_REPORTS)/$(4)_timing.txt
 endef
 
-$(eval $(call eco1_stage,func,ff,7_1_edit,7_2_eco))
+$(eval $(call eco1_stage,func,ff,7_1_setup,7_2_eco))
 $(eval $(call eco1_stage,func,ss,7_2_eco,7_3_eco,ECO_SLEW=1))
 $(eval $(call eco1_stage,shift,ff,7_3_eco,7_4_eco))
 
@@ -182,7 +209,7 @@ eco1-route: $(ECO1_DIR)/6_final.odb
 eco1-gds: $(ECO1_DIR)/6_final.gds
 eco1-views: $(ECO1_VIEWS)/$(TOP).lef
 
-.PHONY: eco1-src eco1-synth eco1-edit eco1-route eco1-gds eco1-views
+.PHONY: eco1-src eco1-synth eco1-edit eco1-setup eco1-route eco1-gds eco1-views
 
 # ----------------------------------------------------------------------------
 # Pin order and abstract pins against the base top's views
@@ -216,3 +243,39 @@ test-eco1-src:
 	@echo "test-eco1-src: the stale patch stopped the patch step, as it must"
 
 .PHONY: test-eco1-src
+
+# ----------------------------------------------------------------------------
+# The setup stage on forced margins, on a copy of the edited database
+# ----------------------------------------------------------------------------
+# The edited top meets setup, so the test raises the margin on the paths
+# through the ECO's cells, func at SS: to ECO1_TEST_REACHABLE ps, which the
+# repair must reach, and to ECO1_TEST_UNREACHABLE ps, where the stage must
+# stop. Read as it stands: the edit is built by its own rule.
+ECO1_TEST_DIR         := $(BUILD)/eco1_setup_test
+ECO1_TEST_REACHABLE   := 215
+ECO1_TEST_UNREACHABLE := 400
+
+test-eco1-setup:
+	@test -s $(ECO1_DIR)/7_1_edit.odb || { echo "test-eco1-setup: no edited database $(ECO1_DIR)/7_1_edit.odb"; exit 1; }
+	@rm -rf $(ECO1_TEST_DIR) && mkdir -p $(ECO1_TEST_DIR)/reports $(ECO1_TEST_DIR)/logs
+	@cp $(ECO1_DIR)/7_1_edit.odb $(ECO1_TEST_DIR)/
+	@echo "test-eco1-setup: margin $(ECO1_TEST_REACHABLE) ps, log $(ECO1_TEST_DIR)/reachable.log"
+	@env $(ECO1_ENV) RESULTS=$(ECO1_TEST_DIR) REPORTS=$(ECO1_TEST_DIR)/reports CORNERS=ss ECO_SETUP_MODES=func \
+	    ECO_SETUP_MARGIN=$(ECO1_TEST_REACHABLE) ECO_SETUP_SCOPE=eco1 ECO_INPUT=7_1_edit ECO_OUTPUT=reachable \
+	    $(PYTHON) eco/setup.py > $(ECO1_TEST_DIR)/reachable.log 2>&1 \
+	    || { tail -30 $(ECO1_TEST_DIR)/reachable.log; echo "test-eco1-setup: the repair did not reach $(ECO1_TEST_REACHABLE) ps"; exit 1; }
+	@grep -q "^func  before miss" $(ECO1_TEST_DIR)/reports/reachable_setup.txt \
+	    && grep -q "^func  after  met" $(ECO1_TEST_DIR)/reports/reachable_setup.txt \
+	    || { echo "test-eco1-setup: the report shows no repair that met the margin"; exit 1; }
+	@cat $(ECO1_TEST_DIR)/reports/reachable_setup.txt
+	@echo "test-eco1-setup: margin $(ECO1_TEST_UNREACHABLE) ps, log $(ECO1_TEST_DIR)/unreachable.log"
+	@! env $(ECO1_ENV) RESULTS=$(ECO1_TEST_DIR) REPORTS=$(ECO1_TEST_DIR)/reports CORNERS=ss ECO_SETUP_MODES=func \
+	    ECO_SETUP_MARGIN=$(ECO1_TEST_UNREACHABLE) ECO_SETUP_SCOPE=eco1 ECO_INPUT=7_1_edit ECO_OUTPUT=unreachable \
+	    $(PYTHON) eco/setup.py > $(ECO1_TEST_DIR)/unreachable.log 2>&1 \
+	    || { echo "test-eco1-setup: the stage passed a margin that it cannot reach"; exit 1; }
+	@grep -q "stay under $(ECO1_TEST_UNREACHABLE) ps after the repair\|the repair changed no cell" $(ECO1_TEST_DIR)/unreachable.log \
+	    || { tail -20 $(ECO1_TEST_DIR)/unreachable.log; echo "test-eco1-setup: the stage failed for another reason"; exit 1; }
+	@grep "^Error: " $(ECO1_TEST_DIR)/unreachable.log
+	@echo "test-eco1-setup: the reachable margin was met and the unreachable one stopped the stage, as they must"
+
+.PHONY: test-eco1-setup
