@@ -13,22 +13,23 @@ FF, netlist, SPEF, SDC and pin order file (``ref_builder.pins``) from the routed
 function is given in the Reference Builder Specification, and the ports, registers and sequences
 in the Reference Builder Interface.
 
-Release 1.1 was signed off in the run R16 and release 1.2 in the run R20. Every figure below names
-its run. The power figures are R20's, and most others come from earlier runs that have not been read
-again for release 1.2. R09 is the routed partition and R12 the routed top, and most figures are read
-from their sign-off reports. Both runs were built before the RTL change entered as R19 in the
-Reference Builder Review. The later runs R13 (the partition rebuilt on that change, ``SIGNOFF
-PASS``) and R14 (the top of R12 with ECO sessions, ``SIGNOFF OPEN`` on port skew at FF) are given
-where their figures differ, in the boundary table, and the release run R16 (both levels rebuilt by
-``make signoff``, ``SIGNOFF PASS`` at both) in the clock table. Timing figures rest on the macros'
-typical-only timing views, and power and IR figures on the macros' placeholder power views, so all
-of them are estimates.
+Release 1.1 was signed off in the run R16 and release 1.2 in the run R20 (commit 0b5f890), with
+``SIGNOFF PASS`` at both levels. Every figure below names its run and is read from that run's
+sign-off and flow reports. Figures of the base block, such as the outline, pins, power grid, scan
+chains and the partition, are R20's. Figures of the top that ECO 1 changes are those of the ECO's
+top in the run R21, among them the placed cells, signal wire, timing, clock arrival, power, static
+drop and the hand-off Liberty arcs. Two figures come from older runs, since no later report gives
+them: the power over the whole workload run (R16) and the top's drop with every M9 strap fed (R12).
+Section 5 also gives the drop of the grid of R18, an earlier attempt, for comparison. Timing
+figures rest on the macros' typical-only timing views, and power and IR figures on the macros'
+placeholder power views, so all of them are estimates.
 
 ECO 1 (specification, section 10) changes only the top's histogram and ``ID`` register. A block
 built with it reads revision 0x02 in ``ID`` bits 15:8, and its region-15 counters stay zero. The
-ECO keeps the top's ports, pins, pin order, outline, clock tree and placement, and adds 13 cells
-(run R21, a trial on the top of R20). Its hand-off views are written from the ECO's top, with the
-same abstract pins and pin order file as release 1.2's.
+ECO keeps the top's ports, pins, pin order, outline, clock tree and placement, and adds 13 cells.
+R21 is its third trial on the routed top of R20 (commit 4a7c377), signed off with ``SIGNOFF PASS``
+by its own configuration. The release run of the ECO has not been made yet. Its hand-off views are
+written from the ECO's top, with the same abstract pins and pin order file as release 1.2's.
 
 1. Outline
 ==========
@@ -39,17 +40,17 @@ of the block.
 ===============================  ==========================================================  =====
 Item                             Value                                                       Run
 ===============================  ==========================================================  =====
-Outline                          288.96 x 375.36 (108,464 um2), height 1.299 x width         R12
-Partitions                       4 x ``ref_partition``, 250.56 x 77.76, R0, at x 19.20,      R12
+Outline                          288.96 x 375.36 (108,464 um2), height 1.299 x width         R20
+Partitions                       4 x ``ref_partition``, 250.56 x 77.76, R0, at x 19.20,      R20
                                  y 5.76 + 84.48q for ``u_partitionq``
-Channels between partitions      6.72 wide, hard placement blockage                          R12
-West and east columns            19.20 wide, input and output registers                      R12
-North strip                      y 336.96 to 375.36, histogram and AXI4-Lite slave           R12
-Histogram macros                 8 ``fakeregfile_128x64``, x 83.52 to 205.16,                R12
+Channels between partitions      6.72 wide, hard placement blockage                          R20
+West and east columns            19.20 wide, input and output registers                      R20
+North strip                      y 336.96 to 375.36, histogram and AXI4-Lite slave           R20
+Histogram macros                 8 ``fakeregfile_128x64``, x 83.52 to 205.16,                R20
                                  y 337.92 to 371.52
-Bank macros                      64 ``fakeram7_128x64``, 16 in each partition                R09
-Placed cells, top                17,683                                                      R12
-Placed cells, each partition     38,679 (utilization 53.7% with the macros)                  R09
+Bank macros                      64 ``fakeram7_128x64``, 16 in each partition                R20
+Placed cells, top                17,959                                                      R21
+Placed cells, each partition     34,180 (utilization 52.2% with the macros)                  R20
 ===============================  ==========================================================  =====
 
 2. Pins
@@ -76,7 +77,7 @@ South, east     M5, M7    36     ``scan_out[0]`` to ``scan_out[35]``            
 Layers alternate from pin to pin along each edge. Within each AXI4-Lite channel the valid and
 ready pins come first and each bus follows from bit 0 up. The west pins follow the frame store's
 pixel order and the east pins the slot order, and each quarter faces its partition, as listed
-below (R12).
+below (R20).
 
 ================  ==========================  ================  ============================  ================
 Partition         West pins                   West span (um)    East pins                     East span (um)
@@ -97,27 +98,27 @@ outline, so no layer over the block is kept free for the chip's signals, and the
 around it. The block draws nothing above M9.
 
 =====  ==================================================================  ====================
-Layer  Use in the block                                                    Signal wire (R12)
+Layer  Use in the block                                                    Signal wire (R21)
 =====  ==================================================================  ====================
 M1     cell pins and supply rails                                          0 mm
 M2     signal routing, supply rails                                        41.7 mm
-M3     signal routing                                                      61.0 mm
-M4     signal routing, west and east pins, partition pins                  17.6 mm
-M5     signal routing, north and south pins, supply straps in the top's    15.2 mm
+M3     signal routing                                                      61.3 mm
+M4     signal routing, west and east pins, partition pins                  17.7 mm
+M5     signal routing, north and south pins, supply straps in the top's    15.1 mm
        regions
-M6     signal routing, west and east pins, partitions' supply pins         38.0 mm
-M7     top signal routing over the partitions, north and south pins,       1.9 mm
+M6     signal routing, west and east pins, partitions' supply pins         38.1 mm
+M7     top signal routing over the partitions, north and south pins,       2.2 mm
        supply straps joining M6 to M8
 M8     supply straps only                                                  0 mm
 M9     supply straps and the supply pins                                   0 mm
 =====  ==================================================================  ====================
 
-Sign-off found no signal wire above M7 (R12) and, inside the partition, none above M6 (R09).
+Sign-off found no signal wire above M7 (R21) and, inside the partition, none above M6 (R20).
 
 4. Power Grid
 =============
 
-The chip's grid connects to the block's M9 straps. The top straps are listed below (R12).
+The chip's grid connects to the block's M9 straps. The top straps are listed below (R20).
 
 =====  ==========  ==========  ============  ==========================  ===========================
 Layer  Direction   Width (um)  Pitch (um)    VDD to VSS spacing (um)     Extent
@@ -140,17 +141,19 @@ and y, with 25 um pads and one feed point on each of the three M9 straps of the 
 A chip whose array lies otherwise must repeat the analysis. The static drop (estimates) is listed
 below, with the top fed at the bumps and, for comparison, over every M9 strap.
 
-=========  =======================  ====================  ====================  ==============  =======
+=========  =======================  ====================  ====================  ==============  =============
 Rail       Partition (limit 0.75%)  Top, at the bumps     Top, every strap      Sum at the      Runs
                                     (limit 2.25%)         fed                   bumps (3%)
-=========  =======================  ====================  ====================  ==============  =======
-``VDD``    0.331% (2.32 mV)         1.078% (7.54 mV)      0.754% (5.28 mV)      1.409%          R09, R12
-``VSS``    0.312% (2.18 mV)         1.363% (9.54 mV)      0.904% (6.33 mV)      1.675%          R09, R12
-=========  =======================  ====================  ====================  ==============  =======
+=========  =======================  ====================  ====================  ==============  =============
+``VDD``    0.485% (3.40 mV)         1.621% (11.35 mV)     0.754% (5.28 mV)      2.11%           R20, R21, R12
+``VSS``    0.509% (3.56 mV)         1.611% (11.28 mV)     0.904% (6.33 mV)      2.12%           R20, R21, R12
+=========  =======================  ====================  ====================  ==============  =============
 
-The figures at the bumps come from ``signoff run --only power,ir`` on the routed top of R12 with
-the partition of R09. Its worst ``VDD`` point lies in ``u_partition1`` and its worst ``VSS``
-point in ``u_partition0``. The sums add two worst points that lie at different places.
+The partition's figures come from its sign-off in R20 and the figures at the bumps from the
+sign-off of the ECO's routed top in R21, both at the full-rate power of section 5. The top's worst
+``VDD`` point lies in the north strip and its worst ``VSS`` point in ``u_partition0``. The sums
+add two worst points that lie at different places. The figures with every strap fed are R12's,
+taken at that run's power of 106.9 mW, and have not been repeated at full rate.
 
 5. Power
 ========
@@ -167,9 +170,9 @@ Part                              Count  Each (mW)  Total (mW)  Run
 ``fakeregfile_128x64``            8      1.20       9.61        R20
 Partition logic                   4      17.21      68.84       R20
 Of it, the partition clock tree   4      4.52       18.10       R20
-Top logic, clock tree included    1      9.68       9.68        R20
-Of it, the top clock tree         1      3.22       3.22        R20
-Block                                               165.09      R20
+Top logic, clock tree included    1      9.68       9.68        R21
+Of it, the top clock tree         1      3.22       3.22        R21
+Block                                               165.08      R21
 ================================  =====  =========  ==========  =====
 
 The macros count 1.2 mW each, the specification's full-load figure, because the kit's macro
@@ -178,26 +181,26 @@ cycles, the block drew 106.8 mW (R16). Glitch power is left out, since the activ
 simulation without cell delays, and leakage is taken at TT only.
 
 The static drop at that power is 0.49% on ``VDD`` and 0.51% on ``VSS`` in the partition (R20,
-limit 0.75%) and 1.62% and 1.61% at the top (R20, limit 2.25%). The top's M7 supply pairs run
+limit 0.75%) and 1.62% and 1.61% at the top (R21, limit 2.25%). The top's M7 supply pairs run
 over the partitions' centre line, where the drop of R18's grid (1.75% and 2.21%) was worst.
 
 6. Clocks
 =========
 
 The block has one clock input, ``clk``. The clocks seen at the boundary are listed below, with the
-mean clock arrival at their registers counted from the ``clk`` pin (R12, estimates).
+mean clock arrival at their registers counted from the ``clk`` pin (R21, estimates).
 
 ========  ==========================================  ========  =========  ============================
 Clock     Source                                      ``func``  ``shift``  Mean arrival SS / TT / FF
 ========  ==========================================  ========  =========  ============================
-``clk``   pin ``clk``, driven as by a BUFx4           1.0 ns    10 ns      502 / 382 / 312 ps
-``aclk``  ``ICGx1`` in ``u_clock_divider``, enable    2.0 ns    none       550 / 421 / 347 ps
+``clk``   pin ``clk``, driven as by a BUFx4           1.0 ns    10 ns      494 / 374 / 304 ps
+``aclk``  ``ICGx1`` in ``u_clock_divider``, enable    2.0 ns    none       664 / 491 / 392 ps
           register fed from ``axi_phase``
 ========  ==========================================  ========  =========  ============================
 
 In ``shift`` the divider's gate passes ``clk`` through its test enable, so the AXI4-Lite registers
-run on ``clk``, whose mean arrival is then 504 / 383 / 314 ps. Inside each partition the mean
-arrival is 321 / 240 / 194 ps from the partition's own clock pin (R09).
+run on ``clk``, whose mean arrival is then 502 / 379 / 308 ps. Inside each partition the mean
+arrival is 334 / 248 / 201 ps from the partition's own clock pin (R20).
 
 The chip's clock controller must drive ``axi_phase`` high in the core cycle that starts at each
 rising edge of its own 500 MHz clock, whose rising edges must fall on every second rising edge of
@@ -207,48 +210,52 @@ controller's clock at the block's registers, and the AXI4-Lite master must run o
 ``axi_phase`` must keep its pattern while either reset is low, since the enable register has no
 reset and ``s_axi_aresetn`` is sampled on ``aclk``.
 
-The clock tree's figures are listed below (R16, estimates).
+The clock tree's figures are listed below (R21, estimates).
 
 =====================================  ==========================  ==========  ========
 Item                                   Figure                      Limit       Result
 =====================================  ==========================  ==========  ========
-Port skew, ``clk``, ``func``           32.2 ps SS, 35.2 ps FF      50 ps       pass
-Port skew, ``aclk``, ``func``          6.6 ps SS, 4.2 ps FF        100 ps      pass
-Port skew, ``clk``, ``shift``          114.9 ps SS, 69.9 ps FF     500 ps      pass
-Clock slew at TT                       43.1 ps                     60 ps       pass
+Port skew, ``clk``, ``func``           23.0 ps SS, 28.7 ps FF      50 ps       pass
+Port skew, ``aclk``, ``func``          9.8 ps SS, 6.4 ps FF        100 ps      pass
+Port skew, ``clk``, ``shift``          171.6 ps SS, 89.7 ps FF     500 ps      pass
+Clock slew at TT                       43.9 ps                     60 ps       pass
 =====================================  ==========================  ==========  ========
 
-The table gives the release run R16. The sign-off's ``clocks`` check passes at SS, TT and FF in
-both modes; the port skew figures for each corner are those of ``make level-skew`` on the flow's
-own extraction, and the clock slew is the sign-off's. The top's registers arrive 521.5 ps after
-``clk`` at SS and 322.0 ps at FF on the mean, the partitions' 487.8 to 489.8 ps and 293.8 to 308.1
-ps. In R15 clock slew was 71.8 ps at TT and port skew 53.6 ps at SS, both misses.
+The table gives the ECO's top (R21), whose figures are the same as R20's. The sign-off's
+``clocks`` check passes at SS, TT and FF in both modes. The port skew figures for each corner are
+those of ``make level-skew`` on the flow's own extraction, and the clock slew is the sign-off's.
+The top's registers arrive 494.4 ps after ``clk`` at SS and 304.1 ps at FF on the mean, the
+partitions' 485.1 to 487.3 ps and 291.2 to 305.0 ps. The ``shift`` figure is set by the AXI4-Lite
+port registers behind the divider's gate.
 
 The Liberty views carry the clock insertion in their arcs, so they are referred to the ``clk``
-pin. Their worst values for the ``clk`` ports are listed below (R12, ``func``). The views that the
-flow writes for the top's own use hold no arcs for the 109 AXI4-Lite ports, whose registers run on
-the internal ``aclk``. The hand-off views of ``make handoff`` carry them: their sessions read the
-AXI budgets against ``clk``, which reaches the AXI registers through the divider's gate, since
-``write_timing_model`` cannot relate arcs to a clock that starts inside the block. Every ``aclk``
-edge is a ``clk`` edge, so the arc values are unchanged, and the chip's constraints must give these
-paths two ``clk`` cycles, as ``aclk`` does. The reserved ``fs_side[31:28]``, which are not read, the
-unread byte offset ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, and the constant ``scan_en``
-have no arcs.
+pin. The worst values of the hand-off views for the ``clk`` ports are listed below (R21,
+``func``). The views that the flow writes for the top's own use hold no arcs for the 109 AXI4-Lite
+ports, whose registers run on the internal ``aclk``. The hand-off views of ``make handoff`` carry
+them: their sessions read the AXI budgets against ``clk``, which reaches the AXI registers through
+the divider's gate, since ``write_timing_model`` cannot relate arcs to a clock that starts inside
+the block. Every ``aclk`` edge is a ``clk`` edge, so the arc values are unchanged, and the chip's
+constraints must give these paths two ``clk`` cycles, as ``aclk`` does. The reserved
+``fs_side[31:28]``, which are not read, the unread byte offset ``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]``, and the constant ``scan_en`` have no arcs. Setup and hold figures are the
+larger of the rising and falling constraint. Clock-to-output figures are the later of the rising
+and falling output of each port, from the fastest port at the table's 1.44 fF entry to the slowest
+at its 5.76 fF entry, a range of loads that holds the 3 fF load of section 8.
 
 ===============================  =================  =================  ===================
 Ports                            Setup SS / FF      Hold SS / FF       Clock to output
                                  (ps)               (ps)               SS / FF (ps)
 ===============================  =================  =================  ===================
-``fs_data``                      -206 / -166        415 / 252
-``fs_side``, ``fs_valid``        -220 / -173        325 / 215
-``rst_n``                        -296 / -180        354 / 208
-``axi_phase``                    -355 / -228        415 / 252
-``scan_in``                      -4 / 64            425 / 256
-``det_data``                                                           576 to 695 /
-                                                                       352 to 410
-``det_valid``                                                          925 / 576
-``scan_out``                                                           563 to 815 /
-                                                                       347 to 502
+``fs_data``                      -195 / -157        394 / 242
+``fs_side``, ``fs_valid``        -197 / -173        327 / 227
+``rst_n``                        -295 / -178        361 / 212
+``axi_phase``                    -324 / -209        383 / 233
+``scan_in``                      32 / 76            400 / 239
+``det_data``                                                           584 to 730 /
+                                                                       357 to 425
+``det_valid``                                                          935 / 581
+``scan_out``                                                           580 to 838 /
+                                                                       356 to 531
 ===============================  =================  =================  ===================
 
 7. Resets
@@ -307,28 +314,29 @@ Ports                           Mode       Clock     Input max/min   Output max/
 
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis and is not timed, so
 it must be static within a mode. The tester gets 5.0 ns of the 10 ns shift cycle on each side
-of the scan ports, as the Reference Builder Specification (section 6) states. Runs R09 and R12
-were timed with 4.0 ns, and their shift setup slack (over 5 ns) leaves the extra 1.0 ns.
+of the scan ports, as the Reference Builder Specification (section 6) states, and R20 and R21
+were timed with these budgets.
 
 A chip that clocks its neighbouring registers at the same time as the block's ``clk`` pin must take
 the block's insertion delay into account, or time the ports through the Liberty views of
 section 6, which carry it.
 
-The worst port slack of the top's sign-off is listed below (R12, estimates).
+The worst port slack of the top's sign-off is listed below (R21, estimates).
 
-=====  ======  ====================  ========================  ====================
-Mode   Corner  Input hold (ps)       Output setup (ps)         Output hold (ps)
-=====  ======  ====================  ========================  ====================
-func   SS      +5.6 (``fs_data``)    +127.4 (``det_valid``)    +53.9 (``scan_out``)
-func   TT      +6.5 (``scan_in``)    +232.7 (``det_valid``)    +36.2 (``scan_out``)
-func   FF      +5.6                  +293.0 (``det_valid``)    +26.0 (``scan_out``)
-shift  SS      +7.6 (``fs_data``)    +5,643 (``scan_out``)     +51.9 (``scan_out``)
-shift  TT      +7.9 (``scan_in``)    +5,718 (``scan_out``)     +34.7 (``scan_out``)
-shift  FF      +5.6                  +5,761 (``scan_out``)     +26.0 (``scan_out``)
-=====  ======  ====================  ========================  ====================
+=====  ======  ==========================  ========================  ====================
+Mode   Corner  Input hold (ps)             Output setup (ps)         Output hold (ps)
+=====  ======  ==========================  ========================  ====================
+func   SS      +17.6 (``fs_data``)         +117.7 (``det_valid``)    +70.4 (``scan_out``)
+func   TT      +15.3 (``fs_data``)         +222.9 (``det_valid``)    +49.8 (``scan_out``)
+func   FF      +11.5 (``fs_data``)         +285.7 (``det_valid``)    +38.1 (``scan_out``)
+shift  SS      +25.4 (``fs_data``)         +4,624 (``scan_out``)     +62.7 (``scan_out``)
+shift  TT      +19.6 (``fs_data``)         +4,698 (``scan_out``)     +45.4 (``scan_out``)
+shift  FF      +7.0 (``s_axi_aresetn``)    +4,742 (``scan_out``)     +34.7 (``scan_out``)
+=====  ======  ==========================  ========================  ====================
 
-At FF the worst hold path of either mode lies between two input registers, so the input figure
-is at least +5.6 ps.
+An input figure is the worst slack of the endpoints whose worst hold path starts at an input port.
+The top's worst hold path in each mode and corner lies between two registers, with +4.5 ps at TT
+as the least.
 
 9. Scan
 =======
@@ -339,23 +347,24 @@ listed below. In ``shift`` mode ``scan_en`` is 1 and ``clk`` runs at 10 ns.
 =========================  ====================  =====================  ============  ===========  =====
 Chains                     Inputs                Outputs                Length        Inverted     Run
 =========================  ====================  =====================  ============  ===========  =====
-Partition q, chain c       ``scan_in[8q+c]``     ``scan_out[8q+c]``     463           yes          R09
-(c = 0 to 7, c not 4)
-Partition q, chain 4       ``scan_in[8q+4]``     ``scan_out[8q+4]``     462           no           R09
-Top, chains 0 and 1        ``scan_in[33:32]``    ``scan_out[33:32]``    617 each      yes          R12
-Top, chains 2 and 3        ``scan_in[35:34]``    ``scan_out[35:34]``    616 each      no           R12
+Partition q, chain c       ``scan_in[8q+c]``     ``scan_out[8q+c]``     463           yes          R20
+(c = 1, 2, 5 and 6)
+Partition q, chain c       ``scan_in[8q+c]``     ``scan_out[8q+c]``     462           no           R20
+(c = 0, 3, 4 and 7)
+Top, chains 0 and 1        ``scan_in[33:32]``    ``scan_out[33:32]``    617 each      yes          R20
+Top, chains 2 and 3        ``scan_in[35:34]``    ``scan_out[35:34]``    616 each      no           R20
 =========================  ====================  =====================  ============  ===========  =====
 
 Every scan flip-flop is an ASAP7 ``SDFH`` cell, whose only output is inverted, so a chain of odd
-length delivers the shifted pattern inverted at its ``scan_out``. The chains hold 4 x 3,703 +
-2,466 = 17,278 flip-flops. The chain order of each level is written with its layout
-(``scan_chains.json``).
+length delivers the shifted pattern inverted at its ``scan_out``. The chains hold 4 x 3,700 +
+2,466 = 17,266 flip-flops. The chain order of each level is written with its layout
+(``scan_chains.json``), and the ECO's top keeps the chains of R20.
 
-In ``shift`` the top signed off setup at +5.39 ns (SS) and hold at +5.6 ps (FF) (R12). The scan
-shift simulation (``scripts/scan_shift.py``) passed through all four top chains of the final
-netlist of R14 and through the eight chains of the partition's final netlist of R13, with 0 wrong
-bits, and ``make signoff`` runs it on both final netlists. No test patterns have been generated,
-and fault coverage is not measured.
+In ``shift`` the ECO's top signed off setup at +4.36 ns (SS), and hold at +4.5 ps (TT) and at
++5.0 ps (FF) (R21). The scan shift simulation (``scripts/scan_shift.py``) passed through all four
+top chains of the ECO's final netlist (R21) and through the eight chains of the partition's final
+netlist (R20), with 0 wrong bits, and ``make signoff`` runs it on both final netlists. No test
+patterns have been generated, and fault coverage is not measured.
 
 10. Latency
 ===========
@@ -366,9 +375,9 @@ output stream it governs.
 =================================  ============================================  ======================
 Item                               Value                                         Shown by
 =================================  ============================================  ======================
-L                                  17 clock edges, fixed                         R12 bench, every tile
-Output cycles of a tile            256, without a gap                            R12 bench
-Positions a cycle                  16 (4 a lane)                                 R12 bench
+L                                  17 clock edges, fixed                         R20 bench, every tile
+Output cycles of a tile            256, without a gap                            R20 bench
+Positions a cycle                  16 (4 a lane)                                 R20 bench
 Last beats of two tiles            at least 256 cycles apart
 Dropped tile                       no output
 =================================  ============================================  ======================
@@ -379,10 +388,12 @@ without a gap, so a tile's output ends at every 256th valid cycle. A tile that b
 order (Reference Builder Specification, section 2.2) gives no output and is counted in ``ERRORS``,
 so the detector must not expect an output for it.
 
-L = 17 was measured on the RTL in every tile of the nine bench tests (R12), and with 4.000
-positions a cycle a lane on the RTL, the synthesized netlists and the final netlists of both
-levels, the four partition copies included (``make throughput-latency``, R14 with R13). The
-top's gate-level simulation passes 18 of 18 runs from four start states (R14).
+L = 17 was measured on the RTL in every tile of the nine bench tests (R20) and of the ten with
+the ECO's own test (R21). It was also measured, with 4.000 positions a cycle a lane, on the RTL,
+the synthesized netlists and the final netlists of both levels, the four partition copies
+included (``make throughput-latency``), in R20 and again on the ECO's RTL and netlists in R21. The
+top's gate-level simulation passes 20 of 20 runs from four start states on the ECO's netlists
+(R21).
 
 11. Checks at the Boundary
 ==========================
@@ -393,23 +404,24 @@ cover.
 =====================================  =====================================================  =====
 Check                                  Result                                                 Run
 =====================================  =====================================================  =====
-Top port budgets, both modes, SS, TT   pass (section 8)                                       R12
+Top port budgets, both modes, SS, TT   pass (section 8)                                       R21
 and FF
-Port skew at the top's port registers  pass (section 6)                                       R12
-Partition port budgets and port skew   pass, skew 31.9 / 23.6 / 19.8 ps at SS / TT / FF       R09
-A buffer at every port                 pass at both levels                                    R09,
-                                                                                              R12
-Slew at SS                             0.287 ns worst, pass                                   R14
-Flat timing of the top with four       pass at SS and FF in both modes, ports counted from    R14,
-partition netlists and their SPEF      the top's own registers: hold +5.0 ps, paths across    R13
-                                       the levels +17.9 ps or more (``make flat-timing``)
-Clock skew between the levels          each copy's mean arrival within 21.9 ps of the top's   R14,
-                                       (``make level-skew``)                                  R13
-Gate-level simulation of the top       pass, 18 of 18 runs from four start states             R14
-LVS inside the partitions at the top   not checked, the partitions were traced to their pins  R12
-DRC                                    0 markers, on 221 of 1,102 windows (top) and 42 of     R12,
-                                       208 (partition)                                        R09
-Bumps in the IR analysis               50 um arrays per rail, 1.08% and 1.36% (section 4)     R12
+Port skew at the top's port registers  pass (section 6)                                       R21
+Partition port budgets and port skew   pass, skew 34.4 / 24.5 / 20.3 ps at SS / TT / FF       R20
+A buffer at every port                 pass at both levels                                    R20,
+                                                                                              R21
+Slew at SS                             0.286 ns worst, pass                                   R21
+Flat timing of the top with four       pass at SS and FF in both modes, ports counted from    R21,
+partition netlists and their SPEF      the top's own registers: setup +0.5 ps, hold +5.0 ps,  R20
+                                       hold across the levels +17.7 ps or more
+                                       (``make flat-timing``)
+Clock skew between the levels          each copy's mean arrival within 12.9 ps of the top's   R21,
+                                       in ``func`` (``make level-skew``)                      R20
+Gate-level simulation of the top       pass, 20 of 20 runs from four start states             R21
+LVS inside the partitions at the top   not checked, the partitions were traced to their pins  R21
+DRC                                    0 markers, on 221 of 1,102 windows (top) and 42 of     R21,
+                                       208 (partition)                                        R20
+Bumps in the IR analysis               50 um arrays per rail, 1.62% and 1.61% (section 4)     R21
 Timing with the chip's clock tree      not run
 =====================================  =====================================================  =====
 
@@ -417,9 +429,7 @@ The top's sign-off reads each partition through its Liberty view and abstract. I
 the ports' budgets against the mean arrival of the top's own registers and leaves the partitions'
 registers out. Flat timing (``make flat-timing``) reads both levels' final netlists, with the
 partition's SPEF under each copy, and times the paths inside the copies and across the levels,
-which the top's sign-off does not see. In R12 it counted the ports from a mean that included the
-partitions' registers, and its port hold figures then missed by up to 6.0 ps where the sign-off's
-passed; since R14 it counts them from the top's own registers.
+which the top's sign-off does not see.
 
 The flat timing script fails on any negative setup or hold slack at SS or FF in either mode, and
 also when a file is missing, the design does not link, a copy is linked as a leaf cell, a cell has
@@ -431,4 +441,4 @@ their level's mean, or a copy's mean lies more than that from the top's. Both fa
 inputs under ``tests/cases``.
 
 The macros are black boxes in DRC and LVS, taken as their LEF pins. The ``levels`` check of the top
-passes on the partition's ``SIGNOFF PASS`` (R13).
+passes on the partition's ``SIGNOFF PASS`` (R21 on the partition of R20).
