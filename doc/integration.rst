@@ -13,23 +13,23 @@ FF, netlist, SPEF, SDC and pin order file (``ref_builder.pins``) from the routed
 function is given in the Reference Builder Specification, and the ports, registers and sequences
 in the Reference Builder Interface.
 
-Release 1.1 was signed off in the run R16 and release 1.2 in the run R20 (commit 0b5f890), with
-``SIGNOFF PASS`` at both levels. Every figure below names its run and is read from that run's
-sign-off and flow reports. Figures of the base block, such as the outline, pins, power grid, scan
-chains and the partition, are R20's. Figures of the top that ECO 1 changes are those of the ECO's
-top in the run R21, among them the placed cells, signal wire, timing, clock arrival, power, static
-drop and the hand-off Liberty arcs. Two figures come from older runs, since no later report gives
-them: the power over the whole workload run (R16) and the top's drop with every M9 strap fed (R12).
-Section 5 also gives the drop of the grid of R18, an earlier attempt, for comparison. Timing
-figures rest on the macros' typical-only timing views, and power and IR figures on the macros'
-placeholder power views, so all of them are estimates.
+Release 1.1 was signed off in the run R16, release 1.2 in the run R20 (commit 0b5f890) and release
+1.3 in the run R22 (commit 688f7ad), each with ``SIGNOFF PASS`` at both levels. Every figure below
+names its run and is read from that run's sign-off and flow reports. Figures of the base block,
+such as the outline, pins, power grid, scan chains and the partition, are R20's, which R22
+repeated. Figures of the top that ECO 1 changes are those of the ECO's top in R22, among them the
+placed cells, signal wire, timing, clock arrival, power, static drop and the hand-off Liberty arcs.
+Two figures come from older runs, since no later report gives them: the power over the whole
+workload run (R16) and the top's drop with every M9 strap fed (R12). Section 5 also gives the drop
+of the grid of R18, an earlier attempt, for comparison. Timing figures rest on the macros'
+typical-only timing views, and power and IR figures on the macros' placeholder power views, so all
+of them are estimates.
 
 ECO 1 (specification, section 10) changes only the top's histogram and ``ID`` register. A block
 built with it reads revision 0x02 in ``ID`` bits 15:8, and its region-15 counters stay zero. The
 ECO keeps the top's ports, pins, pin order, outline, clock tree and placement, and adds 13 cells.
-R21 is its third trial on the routed top of R20 (commit 4a7c377), signed off with ``SIGNOFF PASS``
-by its own configuration. The release run of the ECO has not been made yet. Its hand-off views are
-written from the ECO's top, with the same abstract pins and pin order file as release 1.2's.
+Release 1.3 is the ECO's top. Its hand-off views are written from the ECO's top, with the same
+abstract pins and pin order file as release 1.2's.
 
 1. Outline
 ==========
@@ -49,7 +49,7 @@ North strip                      y 336.96 to 375.36, histogram and AXI4-Lite sla
 Histogram macros                 8 ``fakeregfile_128x64``, x 83.52 to 205.16,                R20
                                  y 337.92 to 371.52
 Bank macros                      64 ``fakeram7_128x64``, 16 in each partition                R20
-Placed cells, top                17,959                                                      R21
+Placed cells, top                17,959                                                      R22
 Placed cells, each partition     34,180 (utilization 52.2% with the macros)                  R20
 ===============================  ==========================================================  =====
 
@@ -98,7 +98,7 @@ outline, so no layer over the block is kept free for the chip's signals, and the
 around it. The block draws nothing above M9.
 
 =====  ==================================================================  ====================
-Layer  Use in the block                                                    Signal wire (R21)
+Layer  Use in the block                                                    Signal wire (R22)
 =====  ==================================================================  ====================
 M1     cell pins and supply rails                                          0 mm
 M2     signal routing, supply rails                                        41.7 mm
@@ -113,7 +113,7 @@ M8     supply straps only                                                  0 mm
 M9     supply straps and the supply pins                                   0 mm
 =====  ==================================================================  ====================
 
-Sign-off found no signal wire above M7 (R21) and, inside the partition, none above M6 (R20).
+Sign-off found no signal wire above M7 (R22) and, inside the partition, none above M6 (R20).
 
 4. Power Grid
 =============
@@ -145,12 +145,12 @@ below, with the top fed at the bumps and, for comparison, over every M9 strap.
 Rail       Partition (limit 0.75%)  Top, at the bumps     Top, every strap      Sum at the      Runs
                                     (limit 2.25%)         fed                   bumps (3%)
 =========  =======================  ====================  ====================  ==============  =============
-``VDD``    0.485% (3.40 mV)         1.621% (11.35 mV)     0.754% (5.28 mV)      2.11%           R20, R21, R12
-``VSS``    0.509% (3.56 mV)         1.611% (11.28 mV)     0.904% (6.33 mV)      2.12%           R20, R21, R12
+``VDD``    0.485% (3.40 mV)         1.621% (11.35 mV)     0.754% (5.28 mV)      2.11%           R20, R22, R12
+``VSS``    0.509% (3.56 mV)         1.611% (11.28 mV)     0.904% (6.33 mV)      2.12%           R20, R22, R12
 =========  =======================  ====================  ====================  ==============  =============
 
 The partition's figures come from its sign-off in R20 and the figures at the bumps from the
-sign-off of the ECO's routed top in R21, both at the full-rate power of section 5. The top's worst
+sign-off of the ECO's routed top in R22, both at the full-rate power of section 5. The top's worst
 ``VDD`` point lies in the north strip and its worst ``VSS`` point in ``u_partition0``. The sums
 add two worst points that lie at different places. The figures with every strap fed are R12's,
 taken at that run's power of 106.9 mW, and have not been repeated at full rate.
@@ -170,9 +170,9 @@ Part                              Count  Each (mW)  Total (mW)  Run
 ``fakeregfile_128x64``            8      1.20       9.61        R20
 Partition logic                   4      17.21      68.84       R20
 Of it, the partition clock tree   4      4.52       18.10       R20
-Top logic, clock tree included    1      9.68       9.68        R21
-Of it, the top clock tree         1      3.22       3.22        R21
-Block                                               165.08      R21
+Top logic, clock tree included    1      9.68       9.68        R22
+Of it, the top clock tree         1      3.22       3.22        R22
+Block                                               165.08      R22
 ================================  =====  =========  ==========  =====
 
 The macros count 1.2 mW each, the specification's full-load figure, because the kit's macro
@@ -181,14 +181,14 @@ cycles, the block drew 106.8 mW (R16). Glitch power is left out, since the activ
 simulation without cell delays, and leakage is taken at TT only.
 
 The static drop at that power is 0.49% on ``VDD`` and 0.51% on ``VSS`` in the partition (R20,
-limit 0.75%) and 1.62% and 1.61% at the top (R21, limit 2.25%). The top's M7 supply pairs run
+limit 0.75%) and 1.62% and 1.61% at the top (R22, limit 2.25%). The top's M7 supply pairs run
 over the partitions' centre line, where the drop of R18's grid (1.75% and 2.21%) was worst.
 
 6. Clocks
 =========
 
 The block has one clock input, ``clk``. The clocks seen at the boundary are listed below, with the
-mean clock arrival at their registers counted from the ``clk`` pin (R21, estimates).
+mean clock arrival at their registers counted from the ``clk`` pin (R22, estimates).
 
 ========  ==========================================  ========  =========  ============================
 Clock     Source                                      ``func``  ``shift``  Mean arrival SS / TT / FF
@@ -210,7 +210,7 @@ controller's clock at the block's registers, and the AXI4-Lite master must run o
 ``axi_phase`` must keep its pattern while either reset is low, since the enable register has no
 reset and ``s_axi_aresetn`` is sampled on ``aclk``.
 
-The clock tree's figures are listed below (R21, estimates).
+The clock tree's figures are listed below (R22, estimates).
 
 =====================================  ==========================  ==========  ========
 Item                                   Figure                      Limit       Result
@@ -221,7 +221,7 @@ Port skew, ``clk``, ``shift``          171.6 ps SS, 89.7 ps FF     500 ps      p
 Clock slew at TT                       43.9 ps                     60 ps       pass
 =====================================  ==========================  ==========  ========
 
-The table gives the ECO's top (R21), whose figures are the same as R20's. The sign-off's
+The table gives the ECO's top (R22), whose figures are the same as R20's. The sign-off's
 ``clocks`` check passes at SS, TT and FF in both modes. The port skew figures for each corner are
 those of ``make level-skew`` on the flow's own extraction, and the clock slew is the sign-off's.
 The top's registers arrive 494.4 ps after ``clk`` at SS and 304.1 ps at FF on the mean, the
@@ -229,7 +229,7 @@ partitions' 485.1 to 487.3 ps and 291.2 to 305.0 ps. The ``shift`` figure is set
 port registers behind the divider's gate.
 
 The Liberty views carry the clock insertion in their arcs, so they are referred to the ``clk``
-pin. The worst values of the hand-off views for the ``clk`` ports are listed below (R21,
+pin. The worst values of the hand-off views for the ``clk`` ports are listed below (R22,
 ``func``). The views that the flow writes for the top's own use hold no arcs for the 109 AXI4-Lite
 ports, whose registers run on the internal ``aclk``. The hand-off views of ``make handoff`` carry
 them: their sessions read the AXI budgets against ``clk``, which reaches the AXI registers through
@@ -314,14 +314,14 @@ Ports                           Mode       Clock     Input max/min   Output max/
 
 ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis and is not timed, so
 it must be static within a mode. The tester gets 5.0 ns of the 10 ns shift cycle on each side
-of the scan ports, as the Reference Builder Specification (section 6) states, and R20 and R21
+of the scan ports, as the Reference Builder Specification (section 6) states, and R20 and R22
 were timed with these budgets.
 
 A chip that clocks its neighbouring registers at the same time as the block's ``clk`` pin must take
 the block's insertion delay into account, or time the ports through the Liberty views of
 section 6, which carry it.
 
-The worst port slack of the top's sign-off is listed below (R21, estimates).
+The worst port slack of the top's sign-off is listed below (R22, estimates).
 
 =====  ======  ==========================  ========================  ====================
 Mode   Corner  Input hold (ps)             Output setup (ps)         Output hold (ps)
@@ -361,8 +361,8 @@ length delivers the shifted pattern inverted at its ``scan_out``. The chains hol
 (``scan_chains.json``), and the ECO's top keeps the chains of R20.
 
 In ``shift`` the ECO's top signed off setup at +4.36 ns (SS), and hold at +4.5 ps (TT) and at
-+5.0 ps (FF) (R21). The scan shift simulation (``scripts/scan_shift.py``) passed through all four
-top chains of the ECO's final netlist (R21) and through the eight chains of the partition's final
++5.0 ps (FF) (R22). The scan shift simulation (``scripts/scan_shift.py``) passed through all four
+top chains of the ECO's final netlist (R22) and through the eight chains of the partition's final
 netlist (R20), with 0 wrong bits, and ``make signoff`` runs it on both final netlists. No test
 patterns have been generated, and fault coverage is not measured.
 
@@ -389,11 +389,11 @@ order (Reference Builder Specification, section 2.2) gives no output and is coun
 so the detector must not expect an output for it.
 
 L = 17 was measured on the RTL in every tile of the nine bench tests (R20) and of the ten with
-the ECO's own test (R21). It was also measured, with 4.000 positions a cycle a lane, on the RTL,
+the ECO's own test (R22). It was also measured, with 4.000 positions a cycle a lane, on the RTL,
 the synthesized netlists and the final netlists of both levels, the four partition copies
-included (``make throughput-latency``), in R20 and again on the ECO's RTL and netlists in R21. The
+included (``make throughput-latency``), in R20 and again on the ECO's RTL and netlists in R22. The
 top's gate-level simulation passes 20 of 20 runs from four start states on the ECO's netlists
-(R21).
+(R22).
 
 11. Checks at the Boundary
 ==========================
@@ -404,24 +404,24 @@ cover.
 =====================================  =====================================================  =====
 Check                                  Result                                                 Run
 =====================================  =====================================================  =====
-Top port budgets, both modes, SS, TT   pass (section 8)                                       R21
+Top port budgets, both modes, SS, TT   pass (section 8)                                       R22
 and FF
-Port skew at the top's port registers  pass (section 6)                                       R21
+Port skew at the top's port registers  pass (section 6)                                       R22
 Partition port budgets and port skew   pass, skew 34.4 / 24.5 / 20.3 ps at SS / TT / FF       R20
 A buffer at every port                 pass at both levels                                    R20,
-                                                                                              R21
-Slew at SS                             0.286 ns worst, pass                                   R21
-Flat timing of the top with four       pass at SS and FF in both modes, ports counted from    R21,
+                                                                                              R22
+Slew at SS                             0.286 ns worst, pass                                   R22
+Flat timing of the top with four       pass at SS and FF in both modes, ports counted from    R22,
 partition netlists and their SPEF      the top's own registers: setup +0.5 ps, hold +5.0 ps,  R20
                                        hold across the levels +17.7 ps or more
                                        (``make flat-timing``)
-Clock skew between the levels          each copy's mean arrival within 12.9 ps of the top's   R21,
+Clock skew between the levels          each copy's mean arrival within 12.9 ps of the top's   R22,
                                        in ``func`` (``make level-skew``)                      R20
-Gate-level simulation of the top       pass, 20 of 20 runs from four start states             R21
-LVS inside the partitions at the top   not checked, the partitions were traced to their pins  R21
-DRC                                    0 markers, on 221 of 1,102 windows (top) and 42 of     R21,
+Gate-level simulation of the top       pass, 20 of 20 runs from four start states             R22
+LVS inside the partitions at the top   not checked, the partitions were traced to their pins  R22
+DRC                                    0 markers, on 221 of 1,102 windows (top) and 42 of     R22,
                                        208 (partition)                                        R20
-Bumps in the IR analysis               50 um arrays per rail, 1.62% and 1.61% (section 4)     R21
+Bumps in the IR analysis               50 um arrays per rail, 1.62% and 1.61% (section 4)     R22
 Timing with the chip's clock tree      not run
 =====================================  =====================================================  =====
 
@@ -441,4 +441,4 @@ their level's mean, or a copy's mean lies more than that from the top's. Both fa
 inputs under ``tests/cases``.
 
 The macros are black boxes in DRC and LVS, taken as their LEF pins. The ``levels`` check of the top
-passes on the partition's ``SIGNOFF PASS`` (R21 on the partition of R20).
+passes on the partition's ``SIGNOFF PASS`` (R22).

@@ -33,6 +33,7 @@ R18    both           make signoff  +59.5     0         +8.2       0         0  
 R19    ref_partition  make signoff  +74.1     0         -3.1       0         n/a    n/a         f92219a  r19_release.rst
 R20    both           make signoff  +47.4     0         +4.6       0         0      82,507      0b5f890  r20_release.rst
 R21    ref_builder    ECO 1 trials  +44.4     0         +4.5       0         0      82,508      4a7c377  r21_eco1_trials.rst
+R22    both           make signoff  +44.4     0         +4.5       0         0      82,508      688f7ad  r22_release.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
@@ -48,3 +49,5 @@ R20 is release 1.2, with ``SIGNOFF PASS`` at both levels, and gives the top's fi
 partition repeats R19's after the fixed ECO.
 R21 is a set of three ECO 1 trials on R20's routed top; its row gives the third trial's top with the
 ECO, signed off with ``signoff/ref_builder_eco1.toml``.
+R22 is release 1.3, with ``SIGNOFF PASS`` for the partition and for ECO 1's top, and gives the
+ECO's top's figures; its partition and base top repeat R20's, and its ECO's top R21's third trial.
