@@ -118,9 +118,19 @@ $$($(1)_STAMPS)/pdn.sha: FORCE $$($(1)_DIR)/2_floorplan.odb
 $$($(1)_DIR)/3_pdn.odb: $$($(1)_STAMPS)/pdn.sha
 	$$(call run_stage,$(1),3_pdn,flow/partition/pdn)
 
-# global placement
-$$($(1)_STAMPS)/global.sha: FORCE $$($(1)_DIR)/3_pdn.odb
+# spare cells
+$$($(1)_STAMPS)/spares.sha: FORCE $$($(1)_DIR)/3_pdn.odb
 	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/3_pdn.odb flow/common.tcl \
+	    flow/partition/spares.py flow/partition/spare_cells.py flow/partition/macros.py \
+	    flow/partition/scan.py flow/partition/odb_tools.py
+
+$$($(1)_DIR)/3_1_spares.odb: $$($(1)_STAMPS)/spares.sha
+	$$(call run_stage,$(1),3_1_spares,flow/partition/spares)
+	@sed -n '/^zone/,/^clock sinks/p' $$($(1)_DIR)/reports/spares.txt
+
+# global placement
+$$($(1)_STAMPS)/global.sha: FORCE $$($(1)_DIR)/3_1_spares.odb
+	@$(PYTHON) flow/stamp.py $$@ "$$($(1)_SETTINGS)" $$($(1)_DIR)/3_1_spares.odb flow/common.tcl \
 	    flow/partition/global_place.tcl $$($(1)_SDC)
 
 $$($(1)_DIR)/4_1_global.odb: $$($(1)_STAMPS)/global.sha
@@ -224,6 +234,7 @@ $$($(1)_VIEWS)/$(1).lef $$(foreach corner,ss ff tt,$$($(1)_VIEWS)/$(1)_$$(corner
 
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
+$(1)-spares: $$($(1)_DIR)/3_1_spares.odb
 $(1)-place: $$($(1)_DIR)/4_place.odb
 $(1)-cts: $$($(1)_DIR)/5_cts.odb
 $(1)-eco: $$($(1)_DIR)/6_3_eco.odb
@@ -238,7 +249,7 @@ $(1)-congestion: $$($(1)_DIR)/4_place.odb
 	    || (tail -30 $$($(1)_DIR)/logs/congestion.log; exit 1)
 	@sed -n '/Final congestion report/,/^Total/p' $$($(1)_DIR)/logs/congestion.log | tee $$($(1)_DIR)/reports/congestion.txt
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-congestion $(1)-cts $(1)-eco $(1)-route $(1)-gds $(1)-views
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-spares $(1)-place $(1)-congestion $(1)-cts $(1)-eco $(1)-route $(1)-gds $(1)-views
 endef
 
 # Runs one stage script, Tcl or Python, with its log under build/LEVEL/logs.
@@ -332,8 +343,3 @@ include flow/checks.mk
 include flow/exit.mk
 include flow/handoff.mk
 include flow/bumps.mk
-
-# ============================================================================
-# ECO 1 on the routed top
-# ============================================================================
-include eco/eco.mk

@@ -18,6 +18,7 @@
     "rtl/ref_lane.sv",
     "rtl/ref_partition.sv",
     "rtl/regfile_128x64.sv",
+    "rtl/revision_bit.sv",
     "rtl/sort_network.sv",
     "rtl/square.sv",
     "rtl/sram_128x64.sv",
@@ -64,7 +65,8 @@
       "+test=swap_sweep",
       "+test=bad_tiles",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=region15"
     ],
     "timescale": "1ns/1ps"
   },

@@ -40,6 +40,7 @@
       "rtl/output_stage.sv",
       "rtl/ref_builder.sv",
       "rtl/regfile_128x64.sv",
+      "rtl/revision_bit.sv",
       "rtl/tile_tables.sv",
       "tb/models/fakeram7_128x64.sv",
       "tb/models/fakeregfile_128x64.sv",

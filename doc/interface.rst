@@ -113,17 +113,28 @@ as zero and ignore writes.
 ==========  ===============  ======  ===============================================================
 Offset      Register         Access  Function
 ==========  ===============  ======  ===============================================================
-0x000       ``ID``           RO      0x5242 in 31:16, revision in 15:8 (0x01 in release 1.2, 0x02
-                                     with ECO 1), positions per cycle (4 x ``LANES``) in 7:0
+0x000       ``ID``           RO      0x5242 in 31:16, revision in 15:8, positions per cycle
+                                     (4 x ``LANES``) in 7:0
 0x004       ``CONTROL``      RW      trim select and bin shift, loaded at a tile's first beat
 0x008       ``COMMAND``      WO      swap and clear requests, reads as zero
 0x00C       ``STATUS``       RO      histogram and working state
 0x010       ``ERRORS``       RW      dropped tiles; any write clears it and ``STATUS.tile_error``
 0x1000 to   ``HISTOGRAM``    RO      counter (region, bin) of the frozen copy at
-0x1FFC                               0x1000 + 4 x (64 x region + bin). With ECO 1 the counters of
-                                     region 15 (0x1F00 to 0x1FFC) read zero after a clear and stay
-                                     zero.
+0x1FFC                               0x1000 + 4 x (64 x region + bin). Region 15 is not counted
+                                     (spec section 2.8), so its counters (0x1F00 to 0x1FFC)
+                                     read zero after a clear and stay zero.
 ==========  ===============  ======  ===============================================================
+
+The revision in ``ID`` bits 15:8 names the release, as listed below. Release 2.0 with ``LANES`` = 4
+therefore reads 0x52420310 from ``ID``.
+
+=======  ========
+Release  Revision
+=======  ========
+1.2      0x01
+1.3      0x02
+2.0      0x03
+=======  ========
 
 The fields of ``CONTROL`` are listed below. Each byte is written only where its strobe is set.
 

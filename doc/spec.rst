@@ -38,9 +38,7 @@ Compare lanes ``LANES``                   4 (3 also supported by the RTL)
 Macros                                    64 ``fakeram7_128x64``, 8 ``fakeregfile_128x64``
 ========================================  ===================================
 
-The specification describes release 1.2 and its ECO 1. ECO 1 changes only the histogram and the
-``ID`` register of the top (section 10). Where a rule differs, the release 1.2 rule is given first
-and the ECO 1 case after it.
+The specification describes release 2.0, whose RTL carries ECO 1 of release 1.3 (section 10).
 
 2. Data Flow
 ============
@@ -180,13 +178,10 @@ they are.
 The top takes the largest noise value of the 16 slots of each output cycle, computes
 bin = min(63, N >> bin_shift) with the tile's bin shift, and adds one to counter (region, bin) of
 the counting copy. The region of an output cycle is the region code of the die-0 beat of its row
-(row c / 8), held in a 32-entry table for each tile buffer. A tile therefore gives 256 counts, one
-for each output cycle.
-
-With ECO 1, region 15 is not counted. The code 15 marks the area outside every care area, and an
-output cycle whose region is 15 adds no count. A tile then gives one count for each output cycle
-whose region is 0 to 14, the same counts as in release 1.2. The counters of region 15 read zero
-after a clear and stay zero.
+(row c / 8), held in a 32-entry table for each tile buffer. Region 15 is not counted, because the
+code 15 marks the area outside every care area. A tile therefore gives one count for each output
+cycle whose region is 0 to 14, and the counters of region 15 read zero after a clear and stay
+zero.
 
 The histogram has 16 regions x 64 bins of 32-bit counters in each of two copies. A counter stops at
 its maximum value (0xFFFFFFFF) and does not wrap. One copy counts while the other is frozen, so that
@@ -199,15 +194,16 @@ one counter are forwarded, so every count is kept.
 A swap is requested by a write of ``COMMAND.swap`` and is held pending. A pending swap takes effect
 when no clear is running and one of the following holds.
 
-1. The first count of a tile arrives. That tile and the following ones count in the new copy.
+1. The first output cycle of a tile arrives. That tile and the following ones count in the new
+   copy.
 2. The histogram is idle: no tile's output is in progress and no update is in flight.
-3. With ECO 1, case 1 applies to the first output cycle of a tile in place of its first count. That
-   cycle takes the swap also when its region is 15 and it adds no count. The rest of the tile and
-   the following tiles count in the new copy. No later output cycle of the tile takes a swap.
+3. The first output cycle of a tile takes the swap also when its region is 15 and it adds no
+   count. The rest of the tile and the following tiles count in the new copy. No later output
+   cycle of the tile takes a swap.
 
-With ECO 1 an update of region 15 still passes through the update pipeline, macro read and
-forwarding included, and is dropped at the macro write. It is in flight for case 2 and for window
-reads until then, so the timing of swaps and window reads is that of release 1.2.
+An update of region 15 still passes through the update pipeline, macro read and forwarding
+included, and is dropped at the macro write. It is in flight for case 2 and for window reads until
+then, so region 15 does not change the timing of swaps and window reads.
 
 The frozen copy after a swap therefore holds every count of every tile whose output ended before
 the swap, and a host can read the final counts while the input is idle.
@@ -459,30 +455,160 @@ Partition utilization, routed       54%                         R04
 Top rows, west, east, north         8.5%, 9.1%, 13.8% placed    R02
 ==================================  ==========================  ==================================
 
-10. ECO 1
-=========
+For release 2.0 the freeze was lifted for two changes and no others. ECO 1 was written into the
+RTL, because release 1.3 had released it as an ECO, and the revision cells were added, because
+release 2.0 must be able to change its revision by metal alone (section 10.2). The freeze stands
+again after these two changes.
 
-ECO 1 is the block's first functional ECO after release 1.2 and is made at the top level only.
-It stops the counting of region 15 (section 2.8) and raises the revision in ``ID`` bits 15:8. The
-change is an ECO on the routed top database of release 1.2, and the partition, its four copies and
-their views are not touched. The RTL of release 1.2 stays in ``rtl/``. The ECO's changes to the
-RTL, the model and the testbench are a patch in ``eco/`` that the build applies to a copy, so the
-build makes both designs.
+10. Revisions
+=============
 
-ECO 1 is compared with release 1.2 below.
+10.1 Releases
+-------------
 
-===================================  =====================  ==================================
-Item                                 Release 1.2            ECO 1
-===================================  =====================  ==================================
-Output cycle whose region is 15      one count              no count
-Counters of region 15                counted                zero after a clear, and stay zero
-Counts of regions 0 to 14            section 2.8            unchanged
-Swap at a tile's first output cycle  case 1 of section 2.8  also when not counted (case 3)
-Swap with the histogram idle         case 2 of section 2.8  unchanged
-Timing of swaps and window reads     section 2.8            unchanged
-``ID`` bits 15:8 (revision)          0x01                   0x02
-Output stream                        section 2.6            unchanged
-Latency L                            17                     17
-Throughput                           16 positions a cycle   16 positions a cycle
-``ref_partition`` and its views      release 1.2            unchanged
-===================================  =====================  ==================================
+Release 2.0 carries ECO 1 in its RTL. ECO 1 was made for release 1.3 as an ECO on the routed top
+database of release 1.2, which left the partition, its four copies and their views as they were.
+Release 2.0 is a new layout on all layers. The output stream, the latency L of 17 cycles and the
+throughput of 16 positions a cycle are the same in every release. The revision that each release
+reads in ``ID`` bits 15:8 is given with the ``ID`` register (Reference Builder Interface,
+section 4.2).
+
+The releases are listed below.
+
+=======  ============================  ===========================================================
+Release  Made as                       Change from the release before
+=======  ============================  ===========================================================
+1.2      new layout                    first release
+1.3      ECO on the routed top of 1.2  region 15 not counted, a swap at a tile's first output
+                                       cycle also when that cycle is not counted (section 2.8,
+                                       case 3), revision raised
+2.0      new layout                    ECO 1 in the RTL, revision cells, spare cells at both
+                                       levels
+=======  ============================  ===========================================================
+
+10.2 Revision cells
+-------------------
+
+Each of the eight revision bits (``ID`` bits 15:8) is driven by its own pair of tie cells, a
+``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` side by side, inside the AXI4-Lite slave.
+The wrapper ``revision_bit`` holds one pair, and its parameter ``VALUE`` selects the cell that
+drives the bit. Only the bit's wire makes that selection, with no gate between the cell and the
+read data logic, so a metal-only change can set any revision by moving wires from one cell of a
+pair to the other. Both cells of every pair are kept through synthesis, repair and placement,
+also the one that drives nothing. The equivalence checks see each bit as a constant.
+
+The pair of ``ID`` bit 8 + i (i = 0 to 7) is ``u_axi/g_revision[i].u_bit.u_high`` and
+``u_axi/g_revision[i].u_bit.u_low``.
+
+11. Spare and Revision Cells
+============================
+
+Release 2.0 is an all-layer base that holds spare cells at both levels and a revision field that
+metal alone can change, so that a later fix can be made on metal masks only. The function, ports,
+pins, outline, clocks, L and throughput are those of release 1.3.
+
+11.1 Detour Budget
+------------------
+
+A metal fix that takes a spare gate into a path adds about twice the distance d from the path to
+the spare in wire, out and back. With the kit's mean signal wire of 32.3 ohm/um and 0.173 fF/um and
+a spare driving like an x2 gate at SS (3.2 kohm), a wire of length L adds
+
+   t = 3.2 kohm x 0.173 fF/um x L + 32.3 ohm/um x 0.173 fF/um x L\ :sup:`2` / 2
+     = 0.554 L + 0.0028 L\ :sup:`2` ps (L in um).
+
+A fix may spend about 25 ps of slack at SS on the detour, which gives L = 38 um and d = 19 um. The
+largest distance from any register to its nearest cluster is therefore set at 20 um, counted as
+the Manhattan distance from the register's centre to the nearest point of the cluster's bounding
+box. Clusters are spaced so that every row site of a level lies within 20 um of one, which bounds
+the register distance whatever placement does.
+
+11.2 Cluster Contents
+---------------------
+
+One register change takes a scanned flip-flop, an AND2 for its synchronous reset, up to three
+gates of next-state logic, an inverter and a buffer. A spare flip-flop is the block's own scan cell,
+so a register added by a fix is on a chain and full scan stands. Each cluster holds the cells
+below, one of each, and its own tie-high and tie-low cells. Every tied input of a cluster is driven
+by its tie-low cell, the tie-high output is left for a fix, and the spare gates' outputs are open.
+
+==========  ===================  ====================================================
+Kind        Cell                 Connections
+==========  ===================  ====================================================
+inv2        ``INVx2``            input tied low
+inv4        ``INVx4``            input tied low
+buf2        ``BUFx2``            input tied low
+buf4        ``BUFx4``            input tied low
+nand2       ``NAND2x1``          inputs tied low
+nor2        ``NOR2x1``           inputs tied low
+and2        ``AND2x2``           inputs tied low
+or2         ``OR2x2``            inputs tied low
+aoi22       ``AOI22x1``          inputs tied low
+oai22       ``OAI22x1``          inputs tied low
+xor2        ``XOR2x1``           inputs tied low
+flop        ``SDFHx1``           D tied low, SE on ``scan_en``, SI and QN on a chain,
+                                 CLK on the ungated ``clk`` net
+tiehi       ``TIEHIx1``          output open
+tielo       ``TIELOx1``          drives the cluster's tied inputs
+aclk_flop   ``SDFHx1``           as flop, CLK on ``aclk`` (north strip near the
+                                 AXI4-Lite slave only)
+==========  ===================  ====================================================
+
+Every spare is LVT, the threshold voltage of the block's flip-flops, ties and buffers. A metal-only
+change cannot swap a threshold voltage, so it is chosen now. LVT is about 20% faster than RVT at SS,
+so a fix keeps more of its detour budget, and it leaks far less than SLVT and adds nothing to the
+SLVT share. The spare flip-flop is the cell that every other register of the block becomes after
+the scan swap, so hold repair and the clock tree treat it as any other sink.
+
+11.3 Placement
+--------------
+
+A flow stage at each level inserts the clusters after the power grid and before global placement,
+as fixed instances on row sites chosen by query of the floorplan, so that the placed database that
+CI checks already holds them. Instances are named ``spare_ZONE_NN_KIND`` (for example
+``spare_band_03_nand2``), and the cluster's tie-low net ``spare_ZONE_NN_tie_low``. Every spare and
+tie net is dont_touch, so that no repair, resizing or buffering changes them. The tree builder
+cannot take a dont_touch flip-flop, so the clock tree stage lifts the flag from the spare
+flip-flops while the tree is built and sets it again after. The scan stage stitches the spare
+flip-flops into the nearest chain with the other registers, so chain order and length are those of
+release 2.0.
+
+The clusters follow the data flow. Their counts are given below. In the narrow columns of the top
+a cluster covers a shorter length than in the partition's middle band, so the top holds a larger
+share of spares.
+
+=================  ============================================  ========  ===========
+Level              Zone                                          Clusters  Spare cells
+=================  ============================================  ========  ===========
+``ref_partition``  west zone, input registers and crossbar       4         56
+``ref_partition``  middle band, crossbar wires and lane gather   16        224
+``ref_partition``  lane zone, lanes and output registers         6         84
+``ref_partition``  bank pin channels, one each                   8         112
+``ref_builder``    west column                                   14        196
+``ref_builder``    east column                                   14        196
+``ref_builder``    north strip, 9 of them with an ``aclk`` flop  27        387
+=================  ============================================  ========  ===========
+
+The spare cells include each cluster's two tie cells. A partition therefore holds 476 and the top
+779, with 34 spare flip-flops in each partition copy and 55 ``clk`` and 9 ``aclk`` spare
+flip-flops at the top.
+
+11.4 Revision Cells
+-------------------
+
+The same stage places the eight revision pairs (section 10.2) as fixed instances, each pair's two
+cells side by side in one row of the north strip next to the AXI4-Lite slave, and sets them and
+their nets dont_touch.
+
+11.5 Checks
+-----------
+
+The floorplan check reads the placed database of each level in CI and in ``make signoff``. It fails
+when a cluster lacks a kind or holds a cell of another threshold voltage, when a spare is not fixed
+or not dont_touch, when a tied input is not on its cluster's tie-low net or a spare output has a
+load, when a register lies over 20 um from its nearest cluster, when a spare flip-flop is not on
+its clock net or on a chain, and when a revision pair is split, unplaced or drives its bit from both
+cells. The scan shift simulation runs through every chain with the spares in. The ``rtl`` and
+``equiv`` checks declare the spare cells with the scan cells as inserted logic that the RTL lacks.
+In functional mode the spare cells drive no output and no functional register, and a spare
+flip-flop holds a constant.

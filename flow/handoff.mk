@@ -176,3 +176,26 @@ HANDOFF_CASES ?= $(BUILD)/handoff_cases
 test-handoff:
 	@OPENROAD_PY="$(OPENROAD_PY)" $(PYTHON) tests/cases/handoff/cases.py $(HANDOFF_CASES) \
 	    $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+# ----------------------------------------------------------------------------
+# Pins against release 1.2
+# ----------------------------------------------------------------------------
+# The top's abstract pins and pin order, and the partition's, must equal those
+# of release 1.2, whose digests are kept in tests/cases/pins.
+PIN_REFERENCE := tests/cases/pins/release_1_2.txt
+PIN_CASE      := tests/cases/pins/moved_pin
+
+check-release-pins:
+	$(PYTHON) scripts/pin_digest.py --against $(PIN_REFERENCE) \
+	    top_lef=lef:$(HANDOFF_DIR)/$(TOP).lef top_pins=pins:$(HANDOFF_DIR)/$(TOP).pins \
+	    partition_lef=lef:$(HANDOFF_VIEWS)/$(PARTITION).lef partition_pins=pins:$(HANDOFF_VIEWS)/$(PARTITION).pins
+
+test-check-release-pins:
+	@! $(PYTHON) scripts/pin_digest.py --against $(PIN_REFERENCE) \
+	    top_lef=lef:$(PIN_CASE).lef top_pins=pins:$(PIN_CASE).pins \
+	    partition_lef=lef:$(PIN_CASE).lef partition_pins=pins:$(PIN_CASE).pins > $(BUILD)/pin_case.log 2>&1 \
+	    || { echo "pin_digest.py passed a moved pin"; exit 1; }
+	@test $$(grep -c "^FAIL" $(BUILD)/pin_case.log) -eq 4 || { cat $(BUILD)/pin_case.log; exit 1; }
+	@echo "test-check-release-pins: the moved pin failed all four digests, as it must"
+
+.PHONY: check-release-pins test-check-release-pins

@@ -24,6 +24,7 @@ SLOT_BITS        = 26
 REFERENCE_BITS   = 10
 NOISE_MAX        = 0xFFFF
 REGIONS          = 16
+UNCOUNTED_REGION = 15
 BINS             = 64
 COUNTER_MAX      = 0xFFFFFFFF
 ERRORS_MAX       = 0xFFFF
@@ -38,7 +39,7 @@ HISTOGRAM_BASE   = 0x1000
 HISTOGRAM_LAST   = 0x1FFC
 ADDRESS_MASK     = 0x1FFC
 
-ID_BASE          = 0x52420100
+ID_BASE          = 0x52420300
 
 OKAY             = 0
 SLVERR           = 2
@@ -464,9 +465,12 @@ class Block:
             self.swap_pending = False
 
     def _count(self, tile, c):
+        # a pending swap takes the first output cycle, also in region 15
         if c == 0:
             self._swap_if_idle()
         region = tile.count_region[c]
+        if region == UNCOUNTED_REGION:
+            return
         bin_index = min(BINS - 1, tile.count_noise[c] >> tile.bin_shift)
         copy = self.counting_copy
         if self.counters[copy, region, bin_index] < COUNTER_MAX:

@@ -42,7 +42,25 @@ module axi_lite_slave #(
     localparam logic [1:0]  OKAY     = 2'b00;
     localparam logic [1:0]  SLVERR   = 2'b10;
     localparam logic [1:0]  DECERR   = 2'b11;
-    localparam logic [31:0] ID_VALUE = {16'h5242, 8'h01, 8'(4 * LANES)};
+    localparam logic [7:0]  REVISION = 8'h03;
+
+    // ========================================================================
+    // Identity
+    // ========================================================================
+    // Each revision bit comes from its own tie pair, so a metal-only change
+    // can set any revision.
+    logic [7:0]  revision;
+    logic [31:0] id_value;
+
+    for (genvar index = 0; index < 8; index++) begin : g_revision
+        revision_bit #(
+            .VALUE (REVISION[index])
+        ) u_bit (
+            .level (revision[index])
+        );
+    end
+
+    assign id_value = {16'h5242, revision, 8'(4 * LANES)};
 
     // ========================================================================
     // Handshakes
@@ -240,7 +258,7 @@ module axi_lite_slave #(
     // Error responses carry zero data
     always_ff @(posedge aclk) begin
         if (read_local) begin
-            s_axi_rdata <= read_identity ? ID_VALUE : 32'd0;
+            s_axi_rdata <= read_identity ? id_value : 32'd0;
         end else if (answer && !forward_write) begin
             s_axi_rdata <= answer_okay ? response_data : 32'd0;
         end

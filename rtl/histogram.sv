@@ -69,6 +69,7 @@ module histogram (
     logic        frozen_copy;
     logic        pipeline_busy;
     logic        frozen_in_flight;
+    logic        c_counted;
 
     // An update in D already drives the write port, and any read that is
     // started now samples the macro after that write, so D is not in flight.
@@ -137,6 +138,10 @@ module histogram (
     logic [31:0]      incremented;
     logic [63:0]      next_word;
 
+    // Region 15 lies outside every care area and is not counted. Its updates
+    // are dropped at the write, so that reads and swaps keep their timing.
+    assign c_counted = c_index[9:6] != 4'd15;
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             a_valid <= 1'b0;
@@ -149,7 +154,7 @@ module histogram (
             a_valid <= count_valid;
             b_valid <= a_valid;
             c_valid <= b_valid;
-            d_valid <= c_valid;
+            d_valid <= c_valid & c_counted;
             e_valid <= d_valid;
             f_valid <= e_valid;
         end

@@ -3,6 +3,7 @@
 # ============================================================================
 # Run as: openroad -python scripts/check_floorplan.py LEVEL DATABASE [--unstitched]
 import ast
+import json
 import os
 import re
 import sys
@@ -33,6 +34,8 @@ TARGETS = {
         "pin_channel": 14.00,
         "utilization": (0.45, 0.65),
         "settings": ["flow/partition/floorplan.py", "flow/partition/macros.py"],
+        "spare_clusters": {"west": 4, "band": 16, "lane": 6, "channel": 8},
+        "aclk_spare_range": (0, 0),
     },
     "ref_builder": {
         "outline": (288.96, 375.36),
@@ -53,8 +56,49 @@ TARGETS = {
         "macro": "fakeregfile_128x64",
         "macros": 8,
         "settings": ["flow/top/regions.py", "flow/top/macros.py"],
+        "spare_clusters": {"west": 14, "east": 14, "north": 27},
+        "aclk_spare_range": (2, None),
+        "aclk_zone": "north",
+        "aclk_gate": "u_clock_divider/u_icg",
+        "revision_owner": "u_axi",
+        "revision_bits": 8,
+        "revision": 0x03,
     },
 }
+
+# ----------------------------------------------------------------------------
+# Spare cell kinds
+# ----------------------------------------------------------------------------
+# Each kind's master and the inputs that its cluster's tie-low holds. The
+# flops' SI, SE and CLK are judged with the chains and clocks.
+SPARE_KINDS = {
+    "inv2":      ("INVx2_ASAP7_75t_L",   ("A",)),
+    "inv4":      ("INVx4_ASAP7_75t_L",   ("A",)),
+    "buf2":      ("BUFx2_ASAP7_75t_L",   ("A",)),
+    "buf4":      ("BUFx4_ASAP7_75t_L",   ("A",)),
+    "nand2":     ("NAND2x1_ASAP7_75t_L", ("A", "B")),
+    "nor2":      ("NOR2x1_ASAP7_75t_L",  ("A", "B")),
+    "and2":      ("AND2x2_ASAP7_75t_L",  ("A", "B")),
+    "or2":       ("OR2x2_ASAP7_75t_L",   ("A", "B")),
+    "aoi22":     ("AOI22x1_ASAP7_75t_L", ("A1", "A2", "B1", "B2")),
+    "oai22":     ("OAI22x1_ASAP7_75t_L", ("A1", "A2", "B1", "B2")),
+    "xor2":      ("XOR2x1_ASAP7_75t_L",  ("A", "B")),
+    "flop":      ("SDFHx1_ASAP7_75t_L",  ("D",)),
+    "tiehi":     ("TIEHIx1_ASAP7_75t_L", ()),
+    "tielo":     ("TIELOx1_ASAP7_75t_L", ()),
+    "aclk_flop": ("SDFHx1_ASAP7_75t_L",  ("D",)),
+}
+CLUSTER_KINDS = [kind for kind in SPARE_KINDS if kind != "aclk_flop"]
+SPARE_FLOPS   = ("flop", "aclk_flop")
+SPARE_NAME    = re.compile(r"^(spare_([a-z]+)_(\d{2}))_([a-z0-9_]+)$")
+CLOCK_GATE    = re.compile(r"^ICG")
+TIE_CELL      = re.compile(r"^TIE(HI|LO)x1_")
+
+# The register distance is taken to a cluster's box, which would hide a spare
+# at the far end of a spread cluster. Width plus height of the box is held to
+# half the distance limit.
+SPARE_DISTANCE_UM = 20.0
+CLUSTER_SPAN_UM   = 10.0
 
 FAILURES = []
 
@@ -96,8 +140,9 @@ def setting(settings, name):
 # Geometry helpers
 # ----------------------------------------------------------------------------
 class Level:
-    def __init__(self, block):
+    def __init__(self, block, chain_records):
         self.block = block
+        self.chain_records = chain_records
         self.dbu = block.getDbUnitsPerMicron()
         self.tech = block.getTech()
 
@@ -330,7 +375,7 @@ def check_chains(level, target, unstitched):
                 and inst.findITerm("SI").getNet() is not None]
     if unstitched:
         result(not stitched, "scan:unstitched", f"{len(stitched)} flops stitched in an unstitched database")
-        return
+        return {}
     on_chain = {}
     problems = []
     for index in range(target["first_chain"], target["first_chain"] + target["chains"]):
@@ -362,10 +407,321 @@ def check_chains(level, target, unstitched):
     result(not problems and not missing, "scan:chains",
            f"{target['chains']} chains from scan_in[{target['first_chain']}], {len(on_chain)} flops on them; "
            + "; ".join(problems[:3]) + (f"; off every chain {len(missing)} {' '.join(missing[:3])}" if missing else ""))
+    return on_chain
 
 
 def utilization_share(cell_area, available):
     return cell_area / available if available else float("inf")
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def spare_cells(block):
+    return [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+
+
+def find_clusters(block):
+    clusters = {}
+    strays = []
+    for inst in spare_cells(block):
+        match = SPARE_NAME.match(inst.getName())
+        if not match or match.group(4) not in SPARE_KINDS:
+            strays.append(inst.getName())
+            continue
+        cluster = clusters.setdefault(match.group(1), {"zone": match.group(2), "cells": {}})
+        cluster["cells"][match.group(4)] = inst
+    return clusters, strays
+
+
+def cluster_box(cluster):
+    boxes = [box_of(inst.getBBox()) for inst in cluster["cells"].values()]
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def centre_of(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def distance_to(point, box):
+    dx = max(box[0] - point[0], 0, point[0] - box[2])
+    dy = max(box[1] - point[1], 0, point[1] - box[3])
+    return dx + dy
+
+
+def loads_of(net):
+    if net is None:
+        return []
+    return [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+            if iterm.isInputSignal()] + [f"port {bterm.getName()}" for bterm in net.getBTerms()]
+
+
+# A clock or enable pin is followed back through repeaters to a port or to the
+# first cell that is none. Returns (kind, name, inversions).
+def source_of(net):
+    inversions = 0
+    for _ in range(256):
+        if net is None:
+            return "open", None, inversions
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return "port", ports[0], inversions
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return "open", net.getName(), inversions
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if CLOCK_GATE.match(master):
+            return "gate", inst.getName(), inversions
+        if not REPEATER.match(master):
+            return "cell", inst.getName(), inversions
+        if master.startswith("INV"):
+            inversions += 1
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return "open", None, inversions
+
+
+def read_chain_records(path):
+    if not os.path.isfile(path):
+        return None, f"no chain records {path}"
+    try:
+        with open(path) as stream:
+            records = json.load(stream)
+        return {flop: record["chain"] for record in records for flop in record["flops"]}, None
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return None, f"unreadable chain records {path} ({error})"
+
+
+def check_spares(level, target, on_chain, unstitched):
+    block = level.block
+    clusters, strays = find_clusters(block)
+    spares = spare_cells(block)
+    flops = [(kind, inst) for _, cluster in sorted(clusters.items())
+             for kind, inst in sorted(cluster["cells"].items()) if kind in SPARE_FLOPS]
+
+    def judge(passed, item, detail):
+        result(bool(clusters) and passed, item, detail if clusters else "no spare clusters in the level")
+
+    # Cluster contents
+    problems = [f"{name} is no spare name" for name in strays]
+    for name, cluster in sorted(clusters.items()):
+        wanted = set(CLUSTER_KINDS)
+        if cluster["zone"] == target.get("aclk_zone") and "aclk_flop" in cluster["cells"]:
+            wanted.add("aclk_flop")
+        missing = sorted(wanted - set(cluster["cells"]))
+        extra = sorted(set(cluster["cells"]) - wanted)
+        if missing or extra:
+            problems.append(f"{name} lacks {' '.join(missing) or 'nothing'}, "
+                            f"holds also {' '.join(extra) or 'nothing'}")
+    judge(not problems, "spares:contents",
+          f"{len(clusters)} clusters, {len(spares)} spare cells" + "".join(f"; {text}" for text in problems[:4]))
+
+    # Counts by kind and zone
+    counts = {kind: sum(1 for cluster in clusters.values() if kind in cluster["cells"]) for kind in SPARE_KINDS}
+    minimum, maximum = target["aclk_spare_range"]
+    aclk_spares = minimum <= counts["aclk_flop"] and (maximum is None or counts["aclk_flop"] <= maximum)
+    cells = len(std_cells(block))
+    judge(all(counts[kind] == len(clusters) for kind in CLUSTER_KINDS) and aclk_spares, "spares:kinds",
+          " ".join(f"{kind} {count}" for kind, count in counts.items())
+          + f" (aclk_flop {minimum} to {'any' if maximum is None else maximum}); "
+          + f"{len(spares)} of {cells} cells are spares ({100 * len(spares) / max(cells, 1):.2f}%)")
+    zones = {}
+    for cluster in clusters.values():
+        zones[cluster["zone"]] = zones.get(cluster["zone"], 0) + 1
+    judge(zones == target["spare_clusters"], "spares:clusters",
+          f"clusters by zone {zones}, target {target['spare_clusters']}")
+
+    # Masters, placement and dont_touch
+    wrong = [f"{inst.getName()} is {inst.getMaster().getName()}" for cluster in clusters.values()
+             for kind, inst in cluster["cells"].items() if inst.getMaster().getName() != SPARE_KINDS[kind][0]]
+    judge(not wrong, "spares:masters", "; ".join(wrong[:4]) or f"{len(spares)} spares, each of its kind's LVT cell")
+    loose = [f"{inst.getName()} {inst.getPlacementStatus()}" for inst in spares
+             if not inst.isPlaced() or inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    judge(not loose, "spares:fixed", "; ".join(loose[:4]) or f"{len(spares)} spares placed and fixed")
+    touchable = [inst.getName() for inst in spares if not inst.isDoNotTouch()]
+    for name in sorted(clusters):
+        for suffix in ("tie_low", "tie_high"):
+            net = block.findNet(f"{name}_{suffix}")
+            if net is not None and not net.isDoNotTouch():
+                touchable.append(net.getName())
+    judge(not touchable, "spares:dont_touch", f"spares and tie nets without dont_touch {len(touchable)}"
+                                              + "".join(f" {name}" for name in touchable[:3]))
+
+    # Ties and open outputs
+    problems = []
+    for name, cluster in sorted(clusters.items()):
+        net = block.findNet(f"{name}_tie_low")
+        tielo = cluster["cells"].get("tielo")
+        if net is None or tielo is None or tielo.findITerm("L").getNet() != net:
+            problems.append(f"{name}_tie_low is missing or not driven by {name}_tielo")
+            continue
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        tied = {f"{inst.getName()}/{pin}" for kind, inst in cluster["cells"].items() for pin in SPARE_KINDS[kind][1]}
+        loads = set(loads_of(net))
+        if len(drivers) != 1 or loads != tied:
+            problems.append(f"{net.getName()} has {len(drivers)} drivers, untied "
+                            f"{' '.join(sorted(tied - loads)) or 'none'}, "
+                            f"foreign {' '.join(sorted(loads - tied)) or 'none'}")
+    judge(not problems, "spares:ties",
+          "; ".join(problems[:4]) or f"every tied input of {len(clusters)} clusters on its own tie-low net")
+    problems = []
+    for _, cluster in sorted(clusters.items()):
+        for kind, inst in sorted(cluster["cells"].items()):
+            if kind in SPARE_FLOPS or kind == "tielo":
+                continue
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and loads_of(iterm.getNet()):
+                    problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives "
+                                    f"{' '.join(loads_of(iterm.getNet())[:2])}")
+    judge(not problems, "spares:outputs", "; ".join(problems[:4]) or "every spare gate and tie-high output open")
+
+    # Cluster size and register distance
+    boxes = {name: cluster_box(cluster) for name, cluster in clusters.items()}
+    spans = {name: box[2] - box[0] + box[3] - box[1] for name, box in boxes.items()}
+    wide = [f"{name} {level.um(box[2] - box[0]):.2f} x {level.um(box[3] - box[1]):.2f} um"
+            for name, box in sorted(boxes.items()) if spans[name] > level.to_dbu(CLUSTER_SPAN_UM)]
+    judge(not wide, "spares:compact",
+          f"largest cluster width plus height {level.um(max(spans.values(), default=0)):.2f} um, limit "
+          f"{CLUSTER_SPAN_UM}" + "".join(f"; {text}" for text in wide[:3]))
+    registers = [inst for inst in std_cells(block) if SCAN_FLOP.match(inst.getMaster().getName())
+                 and not inst.getName().startswith("spare_")]
+    worst, worst_register, worst_cluster = -1, None, None
+    for inst in registers:
+        point = centre_of(inst)
+        nearest = min(boxes, key=lambda name: distance_to(point, boxes[name]), default=None)
+        distance = distance_to(point, boxes[nearest]) if nearest else float("inf")
+        if distance > worst:
+            worst, worst_register, worst_cluster = distance, inst.getName(), nearest
+    judge(bool(registers) and level.um(worst) <= SPARE_DISTANCE_UM, "spares:distance",
+          f"largest {level.um(worst):.2f} um, from {worst_register} to {worst_cluster}, over {len(registers)} "
+          f"registers, limit {SPARE_DISTANCE_UM}")
+
+    # Spare flop clocks and scan enable
+    gate = target.get("aclk_gate")
+    problems = []
+    for kind, inst in flops:
+        wanted = ("gate", gate) if kind == "aclk_flop" else ("port", "clk")
+        source, name, inversions = source_of(inst.findITerm("CLK").getNet())
+        if (source, name) != wanted or inversions % 2:
+            problems.append(f"{inst.getName()} clocked from {source} {name} through {inversions} inverters")
+    clocked = sum(1 for kind, _ in flops if kind == "flop")
+    judge(bool(flops) and not problems, "spares:clocks", "; ".join(problems[:4]) or
+          f"{clocked} spare flops on ungated clk" + (f", {len(flops) - clocked} on aclk from {gate}" if gate else ""))
+    problems = []
+    for kind, inst in flops:
+        source, name, inversions = source_of(inst.findITerm("SE").getNet())
+        if (source, name) != ("port", "scan_en") or inversions % 2:
+            problems.append(f"{inst.getName()} enabled from {source} {name} through {inversions} inverters")
+    judge(bool(flops) and not problems, "spares:scan_enable",
+          "; ".join(problems[:4]) or f"{len(flops)} spare flops on scan_en")
+
+    # Spare flops on the chains
+    if unstitched:
+        stitched = [inst.getName() for _, inst in flops if inst.findITerm("SI").getNet() is not None]
+        judge(bool(flops) and not stitched, "spares:chains",
+              f"{len(stitched)} spare flops stitched before the chains are")
+        return
+    records, error = read_chain_records(level.chain_records)
+    problems = [error] if error else []
+    per_chain = {}
+    for kind, inst in flops:
+        chain = on_chain.get(inst.getName())
+        if chain is None or len(next_stops(inst.findITerm("QN").getNet())) != 1:
+            problems.append(f"{inst.getName()} is not on a chain from SI to QN")
+            continue
+        if records is not None and records.get(inst.getName()) != chain - target["first_chain"]:
+            problems.append(f"{inst.getName()} on chain {chain}, in the records on {records.get(inst.getName())}")
+        per_chain[chain] = per_chain.get(chain, 0) + 1
+    chains = range(target["first_chain"], target["first_chain"] + target["chains"])
+    judge(bool(flops) and not problems, "spares:chains",
+          "spare flops by chain " + " ".join(f"{index}:{per_chain.get(index, 0)}" for index in chains)
+          + "".join(f"; {text}" for text in problems[:4]))
+
+
+def spare_area(block, region=None):
+    area = 0
+    for inst in spare_cells(block):
+        x, y = centre_of(inst)
+        if region is None or (region[0] <= x < region[2] and region[1] <= y < region[3]):
+            area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    return area
+
+
+# ----------------------------------------------------------------------------
+# Revision cells
+# ----------------------------------------------------------------------------
+# Each revision bit has its own tie-high and tie-low cell in one wrapper
+# instance under the AXI4-Lite slave. Only one of the two drives the bit.
+def check_revision(level, target):
+    block = level.block
+    pairs = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not TIE_CELL.match(inst.getMaster().getName()) or not re.match(target["revision_owner"] + r"[/.]", name):
+            continue
+        match = re.search(r"revision\\?\[(\d+)\\?\]", name)
+        if not match:
+            continue
+        role = "high" if inst.getMaster().getName().startswith("TIEHI") else "low"
+        pairs.setdefault(int(match.group(1)), {}).setdefault(role, []).append(inst)
+
+    # Cells, placement and dont_touch
+    bits = target["revision_bits"]
+    problems = []
+    for bit in range(bits if pairs else 0):
+        pair = pairs.get(bit, {})
+        if len(pair.get("high", [])) != 1 or len(pair.get("low", [])) != 1:
+            problems.append(f"bit {bit} has {len(pair.get('high', []))} tie-high and {len(pair.get('low', []))} "
+                            f"tie-low cells")
+            continue
+        for inst in (pair["high"][0], pair["low"][0]):
+            if not inst.isPlaced() or inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                problems.append(f"{inst.getName()} {inst.getPlacementStatus()}")
+            if not inst.isDoNotTouch():
+                problems.append(f"{inst.getName()} without dont_touch")
+    extra = sorted(bit for bit in pairs if not 0 <= bit < bits)
+    problems += [f"bit {bit} is beyond bit {bits - 1}" for bit in extra]
+    result(bool(pairs) and not problems, "revision:cells", f"{len(pairs)} pairs of tie cells found under "
+           f"{target['revision_owner']}, {bits} expected" + "".join(f"; {text}" for text in problems[:4]))
+    complete = {bit: (pair["high"][0], pair["low"][0]) for bit, pair in pairs.items()
+                if 0 <= bit < bits and len(pair.get("high", [])) == 1 and len(pair.get("low", [])) == 1}
+
+    # Side by side in one row
+    problems = []
+    for bit, (high, low) in sorted(complete.items()):
+        site = high.getMaster().getSite()
+        a, b = sorted((box_of(high.getBBox()), box_of(low.getBBox())))
+        gap = b[0] - a[2]
+        if a[1] != b[1] or not 0 <= gap <= (site.getWidth() if site else 0):
+            problems.append(f"bit {bit} cells at {level.um(a[0]):.3f} {level.um(a[1]):.3f} and "
+                            f"{level.um(b[0]):.3f} {level.um(b[1]):.3f}")
+    result(len(complete) == bits and not problems, "revision:side_by_side", "; ".join(problems[:4]) or
+           f"{len(complete)} of {bits} pairs complete, each in one row, at most one site apart")
+
+    # Wiring and the value read from the layout
+    problems = []
+    value = 0
+    for bit, (high, low) in sorted(complete.items()):
+        used = []
+        for inst in (high, low):
+            output = next(iterm for iterm in inst.getITerms() if iterm.isOutputSignal())
+            net = output.getNet()
+            if net is not None and not net.isDoNotTouch():
+                problems.append(f"{net.getName()} without dont_touch")
+            if loads_of(net):
+                used.append(inst)
+        if len(used) != 1:
+            problems.append(f"bit {bit} driven by {len(used)} of its cells")
+            continue
+        value |= (used[0] is high) << bit
+    shown = " ".join(f"{bit}:{(value >> bit) & 1}" for bit in sorted(complete))
+    result(len(complete) == bits and not problems, "revision:wiring", "; ".join(problems[:4]) or
+           f"{len(complete)} of {bits} pairs complete, each bit on exactly one cell of its pair; bits {shown}")
+    result(len(complete) == bits and not problems and value == target["revision"], "revision:value",
+           f"revision read from the layout 0x{value:02X}, expected 0x{target['revision']:02X}")
 
 
 # ----------------------------------------------------------------------------
@@ -450,9 +806,10 @@ def check_partition(level, target, settings, unstitched):
     core = block.getCoreArea()
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
     share = utilization_share(area, core.dx() * core.dy())
+    spares = utilization_share(spare_area(block), core.dx() * core.dy())
     low, high = target["utilization"]
-    result(low <= share <= high, "utilization", f"{share * 100:.1f}% of the core, target {low * 100:.0f} to "
-                                               f"{high * 100:.0f}%")
+    result(low <= share <= high, "utilization", f"{share * 100:.1f}% of the core with {spares * 100:.2f}% in "
+                                               f"spare cells, target {low * 100:.0f} to {high * 100:.0f}%")
 
     # Pins
     pins = check_pins(level, ("M4", "M6"), ("M5",))
@@ -469,7 +826,8 @@ def check_partition(level, target, settings, unstitched):
     check_order(pins, east[0], "pins:east_order")
 
     check_layers(level, target["top_layer"])
-    check_chains(level, target, unstitched)
+    on_chain = check_chains(level, target, unstitched)
+    check_spares(level, target, on_chain, unstitched)
 
 
 # ----------------------------------------------------------------------------
@@ -592,8 +950,10 @@ def check_top(level, target, settings, unstitched):
             if region[0] <= x < region[2] and region[1] <= y < region[3]:
                 area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
         share = utilization_share(area, available)
+        spares = utilization_share(spare_area(block, region), available)
         result(share <= limit, f"utilization:{name.replace(' ', '_')}",
-               f"{share * 100:.1f}% of {available / level.dbu ** 2:.0f} um2 of rows, limit {limit * 100:.0f}%")
+               f"{share * 100:.1f}% of {available / level.dbu ** 2:.0f} um2 of rows with {spares * 100:.2f}% in "
+               f"spare cells, limit {limit * 100:.0f}%")
 
     # Pins
     pins = check_pins(level, ("M4", "M6"), ("M5", "M7"))
@@ -632,7 +992,7 @@ def check_top(level, target, settings, unstitched):
                or "fs_data and det_data at the height of their partition pins")
 
     check_layers(level, target["top_layer"])
-    check_chains(level, target, unstitched)
+    on_chain = check_chains(level, target, unstitched)
     if not unstitched and len(partitions) == target["partitions"]:
         problems = []
         for index, inst in sorted(partitions.items()):
@@ -647,6 +1007,9 @@ def check_top(level, target, settings, unstitched):
                     problems.append(f"u_partition{index}/scan_out[{bit}] reaches {ends}")
         result(not problems, "scan:partition_chains", "; ".join(problems[:4])
                or "32 partition chains between their top ports")
+
+    check_spares(level, target, on_chain, unstitched)
+    check_revision(level, target)
 
 
 def main():
@@ -666,7 +1029,7 @@ def main():
     block = design.getBlock()
     if block is None or block.getName() != name:
         raise SystemExit(f"check_floorplan: {database} holds no {name}")
-    level = Level(block)
+    level = Level(block, os.path.join(os.path.dirname(os.path.abspath(database)), "scan_chains.json"))
 
     if name == "ref_partition":
         check_partition(level, target, settings, unstitched)

@@ -23,9 +23,17 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
+# Layout through placement, beside the function checks
+# ----------------------------------------------------------------------------
+# The top is placed with the partition's placed views, so that both levels'
+# spare cells and scan chains are checked on a placed database.
+HALF=$(( (THREADS + 1) / 2 ))
+step platform     make platform
+step_beside flow  bash -c "make ci-flow THREADS=$HALF && make ref_builder-place VIEWS_DIR=build/ref_partition THREADS=$HALF"
+
+# ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
-step platform     make platform
 step model        python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step arithmetic   python3 tests/check_lane_arithmetic.py
 step compare      python3 scripts/compare_model.py
@@ -36,21 +44,18 @@ step bench_partition signoff_step "$LOGS/bench_partition" signoff/ref_partition.
     --only lock,design,bench,coverage,mutants --out build/signoff/ref_partition.ci
 step bench_top    signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ref_builder.ci
-
-# ECO 1: the patch applied to a copy, and the patched bench
-step eco1_src     make eco1-src test-eco1-src
-step eco1_model   bash -c "cd build/eco1/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py"
-step bench_eco1   signoff_step "$LOGS/bench_eco1" signoff/ref_builder_eco1.toml \
-    --only lock,design,bench --out build/signoff/ref_builder_eco1.ci
+join_steps
 
 # ----------------------------------------------------------------------------
-# Flow and own checks
+# Own checks on the placed levels
 # ----------------------------------------------------------------------------
-step flow         make ci-flow THREADS="$THREADS"
-step top_synth    make ref_builder-synth THREADS="$THREADS"
-step own_checks   make check-withdrawn check-slvt check-floorplan-partition test-checks test-check-floorplan THREADS="$THREADS"
+step own_checks   make check-withdrawn check-slvt check-floorplan-partition test-checks test-check-floorplan \
+    test-check-release-pins THREADS="$THREADS"
+step top_floorplan make check-floorplan-top test-check-floorplan-top VIEWS_DIR=build/ref_partition THREADS="$THREADS"
 step exit_checks  make test-check-withdrawn-all test-handoff THREADS="$THREADS"
 step scan_shift   python3 scripts/scan_shift.py --netlist build/ref_partition/4_place.v
+step scan_top     python3 scripts/scan_shift.py --netlist build/ref_builder/4_place.v --expect-chains 4 \
+    --lef build/ref_partition/ref_partition.lef
 step scan_fail    python3 scripts/scan_shift.py --self-test
 step early_partition signoff_step "$LOGS/early_partition" signoff/ref_partition.toml \
     --early build/ref_partition/4_place.odb --out build/signoff/ref_partition.early

@@ -39,6 +39,7 @@ MAX_WRITES     = 1024
 COUNTERS       = 1024
 BINS           = 64
 SELF_TEST_CASE = os.path.join("tests", "cases", "compare_model", "wrong_noise.toml")
+CELL_MODELS    = ("icg_model.sv", "tie_high_model.sv", "tie_low_model.sv")
 
 FINISH_LINE = re.compile(r"^- (\S+:\d+: Verilog \$finish|S i m u l a t i o n   R e p o r t:|Verilator: )")
 
@@ -84,7 +85,8 @@ def build(lanes, work):
     files = [config if path == os.path.join("rtl", "ref_config.sv") else path for path in files]
     models = sorted(os.path.join("tb", "models", name)
                     for name in os.listdir(os.path.join(ROOT, "tb", "models")) if name.endswith(".sv"))
-    files += models + [os.path.join("tb", "unit", "icg_model.sv"), os.path.join("tests", "compare_tb.sv")]
+    files += models + [os.path.join("tb", "unit", name) for name in CELL_MODELS]
+    files.append(os.path.join("tests", "compare_tb.sv"))
     for path in files:
         if not os.path.isfile(os.path.join(ROOT, path)):
             raise CheckError(f"missing source {path}")

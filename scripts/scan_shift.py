@@ -33,6 +33,7 @@ INSTANCE = re.compile(rf"^\s*({IDENTIFIER})\s+({IDENTIFIER})\s*\(", re.M)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(L|R|SL)$")
+SPARE_PREFIX = "spare_"
 CLOCK_GATE = re.compile(r"^ICGx\d+\w*_ASAP7_75t_(L|R|SL)$")
 HELD_HIGH = re.compile(r"(rst_n|resetn)$")
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
@@ -662,8 +663,10 @@ def report(results, figures):
           f"hand-written, {figures['kinds']['black box']} black boxes")
     print(f"shift cycles {figures['cycles']} at {PERIOD_NS} ns, scan_en 1, resets held inactive")
     for chain, passed, detail in results:
+        spares = sum(1 for flop in chain["flops"] if flop.startswith(SPARE_PREFIX))
         print(f"{'PASS' if passed else 'FAIL'} chain {chain['chain']}  {chain['scan_in']} -> {chain['scan_out']}  "
-              f"length {chain['length']}  {'inverted' if chain['inverted'] else 'not inverted'}  {detail}")
+              f"length {chain['length']} ({spares} spare)  {'inverted' if chain['inverted'] else 'not inverted'}  "
+              f"{detail}")
     failed = [chain["chain"] for chain, passed, _ in results if not passed]
     if figures["off_chain"]:
         print(f"FAIL {len(figures['off_chain'])} scan flops on no chain (first {figures['off_chain'][0]})")

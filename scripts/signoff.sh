@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : both levels and ECO 1 to GDS, sign-off and own checks
+# signoff.sh : both levels to GDS, sign-off and own checks
 # ============================================================================
 # Each step runs even when an earlier one failed, so that one run shows every
 # miss. A step that needs a missing result fails. The last lines give each
@@ -10,8 +10,8 @@ cd "$(dirname "$0")/.."
 
 # Thread counts are pinned, since the router's result depends on them. The
 # partition's layout keeps 8, with which its releases have repeated exactly.
-# The top's layout, the ECO and its sign-off take 12, and the partition's
-# sign-off and the base top's views 3 beside them, on a machine of 15 cores.
+# The top's layout and sign-off take 12, and the partition's sign-off 3
+# beside them, on a machine of 15 cores.
 THREADS=${THREADS:-8}
 TOP_THREADS=${TOP_THREADS:-12}
 BESIDE_THREADS=${BESIDE_THREADS:-3}
@@ -36,56 +36,45 @@ signoff_level() {
 }
 
 # ----------------------------------------------------------------------------
-# Partition layout, then its sign-off beside the top's layout and ECO 1
+# Partition layout, then its sign-off beside the top's layout
 # ----------------------------------------------------------------------------
-# The top reads only the partition's views, and the ECO's levels check reads
-# the partition's sign-off, which ends well before the ECO's layout. The ECO
-# starts from the base top's routed database, so the base's GDS and views
-# are written beside it.
+# The top reads only the partition's views, and the top's levels check reads
+# the partition's sign-off, which ends well before the top's layout.
 step partition_layout make ref_partition-gds ref_partition-views THREADS="$THREADS"
 step_beside signoff_partition signoff_level ref_partition "$BESIDE_THREADS"
-step top_layout make ref_builder-route eco1-synth THREADS="$TOP_THREADS"
-step_beside top_views make ref_builder-gds ref_builder-views THREADS="$BESIDE_THREADS"
-step eco_layout make eco1-gds eco1-views THREADS="$TOP_THREADS"
+step top_layout make ref_builder-gds ref_builder-views THREADS="$TOP_THREADS"
 join_steps
-step eco_pins make eco1-check-pins
 
 # ----------------------------------------------------------------------------
-# Sign-off of the top with ECO 1 beside the own checks
+# Top sign-off beside the own checks
 # ----------------------------------------------------------------------------
-# The released top is the ECO's, so the base top's own sign-off is left out
-# of the run. The ECO's frozen check compares its layout with the base's
-# routed database.
-ECO=build/eco1
-step_beside signoff_top signoff_level ref_builder_eco1 "$TOP_THREADS"
-step flat_timing      make flat-timing THREADS=2 FLAT_TOP_DIR=$ECO FLAT_DIR=$ECO/flat_timing
-step level_skew       make level-skew THREADS=2 FLAT_TOP_DIR=$ECO FLAT_DIR=$ECO/flat_timing
-step throughput       python3 scripts/throughput_latency.py --config signoff/ref_builder_eco1.toml \
-                      --top-final $ECO/6_final.v --top-synth $ECO/1_synth.v \
-                      --partition-final build/ref_partition/6_final.v --partition-synth build/ref_partition/1_synth.v \
-                      --jobs 2 --out $ECO/exit_checks/throughput_latency
-step instances        make instance-count TOP_RESULTS=$ECO EXIT_DIR=$ECO/exit_checks
+step_beside signoff_top signoff_level ref_builder "$TOP_THREADS"
+step flat_timing      make flat-timing THREADS=2
+step level_skew       make level-skew THREADS=2
+step throughput       make throughput-latency THREADS=2
+step instances        make instance-count
 step mutant_proofs    make mutant-proofs
-step floorplan        make check-floorplan-partition eco1-check-floorplan THREADS=2
+step floorplan        make check-floorplan-partition check-floorplan-top THREADS=2
 step scan_partition   python3 scripts/scan_shift.py --netlist build/ref_partition/6_final.v
-step scan_top         python3 scripts/scan_shift.py --netlist $ECO/6_final.v --expect-chains 4 \
+step scan_top         python3 scripts/scan_shift.py --netlist build/ref_builder/6_final.v --expect-chains 4 \
                       --lef build/ref_partition/views_final/ref_partition.lef
 step slvt_partition   python3 scripts/slvt_share.py build/ref_partition/6_final.v --top ref_partition
-step slvt_top         python3 scripts/slvt_share.py $ECO/6_final.v --top ref_builder
-step xprop            python3 scripts/xprop_reset.py --rtl $ECO/src/rtl --output $ECO/xprop
+step slvt_top         python3 scripts/slvt_share.py build/ref_builder/6_final.v --top ref_builder
+step xprop            python3 scripts/xprop_reset.py
 join_steps
 step buffer_census    make buffer-census THREADS=4
 
 # ----------------------------------------------------------------------------
 # Hand-off views from the signed-off databases
 # ----------------------------------------------------------------------------
-step handoff          make handoff THREADS="$TOP_THREADS" HANDOFF_TOP=$ECO HANDOFF_SIGNOFF=build/signoff/ref_builder_eco1
-step withdrawn        make check-withdrawn-all HANDOFF=1 TOP_RESULTS=$ECO
+step handoff          make handoff THREADS="$TOP_THREADS"
+step release_pins     make check-release-pins
+step withdrawn        make check-withdrawn-all HANDOFF=1
 
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-for level in ref_partition ref_builder_eco1; do
+for level in ref_partition ref_builder; do
     verdict=$(tail -n 1 "$LOGS/$level.verdict" 2>/dev/null)
     echo "$level: ${verdict:-no verdict}"
 done

@@ -17,6 +17,8 @@ MODELS = [
     os.path.join("tb", "models", "fakeram7_128x64.sv"),
     os.path.join("tb", "models", "fakeregfile_128x64.sv"),
     os.path.join("tb", "unit", "icg_model.sv"),
+    os.path.join("tb", "unit", "tie_high_model.sv"),
+    os.path.join("tb", "unit", "tie_low_model.sv"),
 ]
 SELF_TEST_RECIPE = os.path.join("tests", "cases", "xprop", "axi_ready_reset.sed")
 RUN_TIMEOUT      = 120
@@ -271,7 +273,7 @@ def main():
     parser.add_argument("--output", default=os.path.join("build", "xprop"),
                         help="work folder below the repository (default build/xprop)")
     parser.add_argument("--rtl", default="rtl",
-                        help="RTL folder below the repository, for example build/eco1/src/rtl (default rtl)")
+                        help="RTL folder below the repository (default rtl)")
     arguments = parser.parse_args()
 
     start = time.monotonic()

@@ -1,5 +1,5 @@
 # ============================================================================
-# ref_builder.common.toml : top-level settings of the base and of ECO 1
+# ref_builder.common.toml : top-level settings of the sign-off
 # ============================================================================
 patience = 4
 
@@ -52,7 +52,7 @@ lib  = { slow = "build/ref_partition/views_final/ref_partition_ss.lib", typical 
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
-reason = "scan flops are swapped in after synthesis and stitched after global placement"
+reason = "scan flops are swapped in after synthesis and stitched after global placement; the spare cells and spare scan flops, inserted before global placement, drive no output or functional register, and the spare flops hold a constant in func"
 
 [[allow]]
 what   = "unread_input"

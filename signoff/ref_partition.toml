@@ -33,7 +33,7 @@ lib   = { slow = "build/platform/asap7/lib/power/fakeram7_128x64.lib", typical =
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
-reason = "scan flops are swapped in after synthesis and stitched after global placement"
+reason = "scan flops are swapped in after synthesis and stitched after global placement; the spare cells and spare scan flops, inserted before global placement, drive no output or functional register, and the spare flops hold a constant in func"
 
 # ----------------------------------------------------------------------------
 # Power window: the sustained stream of the workload run, from the first beat

@@ -19,7 +19,8 @@ import make_trace                                                    # noqa: E40
 import run_model                                                     # noqa: E402
 from ref_model import (COMMAND_CLEAR, COMMAND_OFFSET, COMMAND_SWAP, CONTROL_OFFSET,  # noqa: E402
                        COUNTER_MAX, DECERR, ERRORS_OFFSET, HISTOGRAM_BASE, ID_OFFSET,
-                       OKAY, SLVERR, STATUS_OFFSET, Block, InputCycle, ScheduleError, lane,
+                       OKAY, SLVERR, STATUS_OFFSET, UNCOUNTED_REGION, Block, InputCycle,
+                       ScheduleError, lane,
                        lane_array, make_side, pixels_to_int, sort_network, SORT_LAYERS,
                        unpack_slots)
 from trace import TraceError, read_input, read_output, write_input, write_output  # noqa: E402
@@ -444,7 +445,8 @@ def test_histogram_bins_are_max_noise_of_cycle():
     words = block.commits[0].words
     for c, word in enumerate(words):
         noise = max(n for _, n in unpack_slots(word, 16))
-        expected[(c // 8) % 16, min(63, noise >> 1)] += 1
+        if (c // 8) % 16 != UNCOUNTED_REGION:
+            expected[(c // 8) % 16, min(63, noise >> 1)] += 1
     assert np.array_equal(block.histogram[0].astype(np.int64), expected)
     for region, bin_index in ((3, 0), (3, 5), (11, 63)):
         address = HISTOGRAM_BASE + 4 * (64 * region + bin_index)
@@ -530,11 +532,79 @@ def test_reset_clears_histogram_and_swap():
     assert block.read(STATUS_OFFSET) == (OKAY, 0x0)
 
 
+@pytest.mark.parametrize("lanes", [4, 3])
+def test_region_15_adds_no_count(lanes):
+    rng = np.random.default_rng(24)
+    pixels = random_pixels(rng, spread=3)
+    block = fresh_block(lanes)
+    regions = [UNCOUNTED_REGION if row % 2 else 4 for row in range(32)]
+    outputs = block.run(tile_beats(pixels, regions=regions) + idle(400))
+    words = [record.det_data for record in outputs if record.det_valid]
+    assert words == expected_words(pixels, 1, lanes)
+    cycles = 256 if lanes == 4 else 342
+    counted = sum(((lanes * c) // 32) % 2 == 0 for c in range(cycles))
+    assert int(block.histogram[0, 4].sum()) == counted
+    assert int(block.histogram[0, UNCOUNTED_REGION].sum()) == 0
+    assert int(block.histogram.sum()) == counted
+
+
+def test_swap_at_first_output_cycle_in_region_15():
+    rng = np.random.default_rng(25)
+    block = fresh_block()
+    block.run(tile_beats(random_pixels(rng), number=1, regions=[3] * 32))
+    second = tile_beats(random_pixels(rng), number=2, regions=[UNCOUNTED_REGION] * 8 + [12] * 24)
+    block.run(second[:100])
+    block.write(COMMAND_OFFSET, COMMAND_SWAP)
+    block.run(second[100:])
+    tile = block.commits[1]
+    block.run(idle(tile.first_output_cycle - block.cycle))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x1)
+    block.run(idle(1))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x2)
+    block.run(idle(300))
+    assert int(block.histogram[0, 3].sum()) == 256
+    assert int(block.histogram[0].sum()) == 256
+    assert int(block.histogram[1, 12].sum()) == 192
+    assert int(block.histogram[1].sum()) == 192
+
+
+def test_swap_waits_for_end_of_region_15_tile():
+    rng = np.random.default_rng(26)
+    block = fresh_block()
+    block.run(tile_beats(random_pixels(rng), regions=[UNCOUNTED_REGION] * 32))
+    tile = block.commits[0]
+    block.run(idle(tile.first_output_cycle + 40 - block.cycle))
+    block.write(COMMAND_OFFSET, COMMAND_SWAP)
+    block.run(idle(tile.first_output_cycle + 256 - block.cycle))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x1)
+    block.run(idle(1))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x2)
+    assert int(block.histogram.sum()) == 0
+
+
+def test_clear_after_region_15_traffic():
+    rng = np.random.default_rng(27)
+    block = fresh_block()
+    regions = [UNCOUNTED_REGION if row % 4 == 1 else row % 15 for row in range(32)]
+    block.run(tile_beats(random_pixels(rng), regions=regions) + idle(300))
+    block.write(COMMAND_OFFSET, COMMAND_SWAP)
+    block.run(idle(2))
+    assert int(block.histogram[0].sum()) == 192
+    uncounted = [HISTOGRAM_BASE + 4 * (64 * UNCOUNTED_REGION + b) for b in range(64)]
+    assert all(block.read(address) == (OKAY, 0) for address in uncounted)
+
+    block.write(COMMAND_OFFSET, COMMAND_CLEAR)
+    block.run(idle(140))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x2)
+    assert int(block.histogram.sum()) == 0
+    assert all(block.read(HISTOGRAM_BASE + 4 * index) == (OKAY, 0) for index in range(1024))
+
+
 # ============================================================================
 # Register file
 # ============================================================================
 
-@pytest.mark.parametrize("lanes, value", [(4, 0x52420110), (3, 0x5242010C)])
+@pytest.mark.parametrize("lanes, value", [(4, 0x52420310), (3, 0x5242030C)])
 def test_id_register(lanes, value):
     block = fresh_block(lanes)
     assert block.read(ID_OFFSET) == (OKAY, value)
@@ -625,8 +695,9 @@ def test_run_model_command_line(tmp_path):
     block = Block(4)
     assert outputs == block.run(cycles)
     assert registers[ERRORS_OFFSET] == (OKAY, int(metadata.get("expected_errors", block.errors)))
-    assert registers[ID_OFFSET] == (OKAY, 0x52420110)
-    assert sum(counters.values()) == 256 * len(block.commits)
+    assert registers[ID_OFFSET] == (OKAY, 0x52420310)
+    counted = sum(region != UNCOUNTED_REGION for tile in block.commits for region in tile.count_region)
+    assert sum(counters.values()) == counted
 
 
 def test_run_model_fails_on_bad_input(tmp_path):

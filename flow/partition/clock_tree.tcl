@@ -14,6 +14,16 @@ set clocks $reports/cts_clock.txt
 file delete -force $timing $clocks
 
 # ----------------------------------------------------------------------------
+# Spare flops as sinks
+# ----------------------------------------------------------------------------
+# The spare flops are dont_touch, and the tree builder stops on a dont_touch
+# flop (ODB-0370), since it moves every sink's clock pin. The flag is lifted
+# here, so that they are balanced as ordinary sinks and may also meet a port
+# buffer or a leaf split, and set again ahead of timing repair.
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # Each switching port meets a buffer first. Without one, the scan ports sit
@@ -289,6 +299,8 @@ report_clock_tree $clocks
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+set_dont_touch $spare_flops
+
 # The scan enable is left free, as at placement, so that hold is also
 # repaired on the shift paths into every SI pin.
 unset_case_analysis [get_ports scan_en]
@@ -302,9 +314,15 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 # routed slack came out 0.7 ps above this stage's estimate on average, and
 # 4.1 ps below it at the 5th percentile (17.6 at worst). A 10 ps margin
 # leaves the few endpoints beyond it to global route and the hold ECO.
+#
+# Hold repair may put a delay buffer ahead of a spare flop's SI or SE pin,
+# which dont_touch bars (RSZ-3009, no loads left to buffer). The spare flops
+# are freed for it alone, since it only adds buffers.
+unset_dont_touch $spare_flops
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_touch $spare_flops
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring

@@ -65,6 +65,11 @@ proc drive_groups {block net groups master prefix} {
     return $drivers
 }
 
+# The spare flops' SE pins join the tree too. They are dont_touch, which
+# bars any change to their pins, so the flag is lifted for the move.
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
+
 set block [ord::get_db_block]
 set tag   [string index $::env(TAP_CELL) end]
 set scan_enable [$block findNet scan_en]
@@ -79,6 +84,7 @@ set root_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$tag]
 set leaves [drive_groups $block $scan_enable [bisect $pins [group_count $pins 24]] $leaf_master scan_enable_leaf]
 set roots  [drive_groups $block $scan_enable [bisect $leaves [group_count $leaves 12]] $root_master scan_enable_root]
 puts "scan enable: [llength $pins] pins under [llength $leaves] leaf and [llength $roots] root buffers"
+set_dont_touch $spare_flops
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

@@ -367,6 +367,12 @@ if {$eco_split && $round == 1} {
     source flow/clock_leaves.tcl
     set split_nets [split_wide_leaves $block [expr {80 * [$block getDbUnitsPerMicron]}]]
 }
+
+# The slew repair, hold repair and endpoint buffers may buffer a net ahead
+# of a spare flop's SE or SI pin, and stop on a dont_touch load (RSZ-3006,
+# RSZ-3009). The spare flops are freed meanwhile.
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
 if {[slew_left $label]} {
     repair_design -slew_margin 10 -verbose
     puts "eco: round $round slew repair, [sta::max_slew_violation_count] pins over left in the estimate"
@@ -383,6 +389,7 @@ foreach pin $leftovers {
         -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     incr index
 }
+set_dont_touch $spare_flops
 dict set state index $index
 puts "eco: round $round buffers [llength $leftovers] endpoints by insert_buffer"
 

@@ -2,7 +2,7 @@
 # global_place.tcl : timing-driven global placement
 # ============================================================================
 source flow/common.tcl
-read_db $results/3_pdn.odb
+read_db $results/3_1_spares.odb
 apply_settings
 read_constraints func
 

@@ -36,16 +36,25 @@ report_corner_slack $timing "global route"
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 unset_case_analysis [get_ports scan_en]
+
+# The slew and hold repairs may buffer the scan enable or a chain ahead of a
+# spare flop's SE or SI pin, and stop on a dont_touch load (RSZ-3006,
+# RSZ-3009). The spare flops are freed for those two repairs alone.
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
 repair_design
+set_dont_touch $spare_flops
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+unset_dont_touch $spare_flops
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_touch $spare_flops
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

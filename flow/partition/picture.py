@@ -16,6 +16,7 @@ COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED
 # Units by instance name, first match wins (colour as 0xRRGGBB).
 GROUPS = [
     ("macros",    None,                                0x808080),
+    ("spares",    re.compile(r"^spare_"),              0x00c8c8),
     ("taps",      re.compile(r"^(TAP_|PHY_EDGE)"),     0xd0d0d0),
     ("lanes",     re.compile(r"u_lane"),               0xd04040),
     ("gather",    re.compile(r"u_gather"),             0xe0a020),

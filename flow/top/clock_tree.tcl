@@ -20,6 +20,17 @@ set balance $reports/cts_balance.txt
 file delete -force $timing $clocks $balance
 
 # ----------------------------------------------------------------------------
+# Spare flops as sinks
+# ----------------------------------------------------------------------------
+# The spare flops are dont_touch, and the tree builder stops on a dont_touch
+# flop (ODB-0370), since it moves every sink's clock pin. The flag is lifted
+# here, so that the spares on clk join their region's root and those on aclk
+# the divider's tree as ordinary sinks, through the leaf splits and the
+# balance below, and set again ahead of setup repair.
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
+
+# ----------------------------------------------------------------------------
 # Macros and partitions off the clock net
 # ----------------------------------------------------------------------------
 # The tree builder puts macros and hardened blocks on a tree of their own and
@@ -668,6 +679,8 @@ report_balance $balance "after tree"
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
+set_dont_touch $spare_flops
+
 # The scan enable is left free, as at placement. Hold is repaired in the next
 # stage, one corner a session: with both corners loaded, aclk keeps the slow
 # corner's latency up to the divider at the fast corner too, and hold repair

@@ -24,6 +24,14 @@ tcl(design, "read_constraints func")
 # that the chains stand: a buffer at the pin between scan_in and the first
 # SI pin, and one between the last flop and scan_out. The legalization below
 # moves each to the nearest free site.
+#
+# A chain may start or end on a spare flop, which is dont_touch and so bars
+# any change to its pins. The flag is lifted while the buffers go in and
+# through the repair below.
+spare_flops = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()
+               if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("SDFH")}
+for name in spare_flops:
+    block.findInst(name).setDoNotTouch(False)
 buffer_name, buffer_input, buffer_output = os.environ["BUFFER_CELL"].split()
 buffer_master = block.getDataBase().findMaster(buffer_name)
 scan_buffers = 0
@@ -68,10 +76,25 @@ print(f"detail_place: {scan_buffers} scan port buffers")
 # The resizer leaves nets under case analysis alone, so the scan enable, held
 # at 0 in func, would keep its fanout of every flop without buffers. Its case
 # is lifted for the repair and set again for the reports.
+#
+# Wires are cut at 150 um, the shortest length at which the resizer finds no
+# delay penalty (RSZ-0065). Left to the slew limit alone, one BUFx12f drove
+# the 267 um scan input from the die's south edge to partition 3, whose pin
+# then saw 468 ps of slew, and flat timing held by 0.5 ps on that path.
+#
+# The scan enable of each region reaches hundreds of SE pins, spare flops'
+# among them, and the repair buffers it in groups of loads. With the spare
+# flops dont_touch it stops (RSZ-3006), so they stay free for it. Their
+# cells are checked afterwards, since the repair may also size a driver.
 tcl(design, "estimate_parasitics -placement")
 tcl(design, "unset_case_analysis [get_ports scan_en]")
-tcl(design, "repair_design")
+tcl(design, "repair_design -max_wire_length 150")
 tcl(design, "set_case_analysis 0 [get_ports scan_en]")
+resized = [name for name, master in spare_flops.items() if block.findInst(name).getMaster().getName() != master]
+if resized:
+    raise SystemExit(f"detail_place: repair resized the spare flops {' '.join(resized)}")
+for name in spare_flops:
+    block.findInst(name).setDoNotTouch(True)
 tcl(design, "set_placement_padding -global -left 0 -right 0")
 tcl(design, "detailed_placement")
 tcl(design, "optimize_mirroring")

@@ -3,7 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 source flow/top/views.tcl
-read_db $results/3_pdn.odb
+read_db $results/3_1_spares.odb
 apply_settings
 read_constraints func
 
@@ -16,7 +16,13 @@ read_constraints func
 # column, and global routing's detours there cost 1.8 ns. The scan ports are
 # found by their port nets when the chains are stitched, so their buffers are
 # taken out again here and put back once the chains stand.
+#
+# The spare flops' SE pins move to the scan enable's buffer and back. They
+# are dont_touch, which bars any change to their pins, so the flag is lifted
+# meanwhile.
 set block [ord::get_db_block]
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
 buffer_ports -inputs -outputs -buffer_cell [lindex $::env(BUFFER_CELL) 0]
 set scan_buffers {}
 foreach bterm [$block getBTerms] {
@@ -34,6 +40,7 @@ if {[llength $scan_buffers]} {
     remove_buffers {*}$scan_buffers
 }
 puts "port buffers: [llength $scan_buffers] buffers on scan ports taken out"
+set_dont_touch $spare_flops
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -45,7 +45,14 @@ report_corner_slack $timing "global route"
 # 0.32 ns slew limit at SS, the worst at 0.418 ns (31% over), where the
 # global-route estimate had them within it. The repair keeps a margin of 30%.
 unset_case_analysis [get_ports scan_en]
+
+# The slew and hold repairs may buffer the scan enable or a chain ahead of a
+# spare flop's SE or SI pin, and stop on a dont_touch load (RSZ-3006,
+# RSZ-3009). The spare flops are freed for those two repairs alone.
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
 repair_design -slew_margin 30
+set_dont_touch $spare_flops
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
@@ -58,8 +65,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 # repairs hold one corner a session and the routed database gets an ECO.
 set_false_path -hold -to [get_clocks aclk]
 set_false_path -hold -from [get_clocks aclk]
+unset_dont_touch $spare_flops
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_iterations 1000 -verbose
+set_dont_touch $spare_flops
 unset_path_exceptions -hold -to [get_clocks aclk]
 unset_path_exceptions -hold -from [get_clocks aclk]
 global_route -start_incremental

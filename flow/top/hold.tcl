@@ -42,7 +42,13 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_en]
 }
+# Hold repair may put a delay buffer ahead of a spare flop's SI or SE pin,
+# which dont_touch bars (RSZ-3009, no loads left to buffer). The spare flops
+# are freed for it alone, since it only adds buffers.
+set spare_flops [get_cells spare_*_flop]
+unset_dont_touch $spare_flops
 repair_timing -hold -hold_margin 10 -max_buffer_percent 100 -verbose
+set_dont_touch $spare_flops
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]

@@ -19,6 +19,8 @@ ROTATED = {"R90", "R270", "MXR90", "MYR90", "W", "E", "FW", "FE"}
 GROUPS = [
     ("partitions", re.compile(r"^u_partition\d$"),                     0xb0b0b0),
     ("macros",     re.compile(r"u_copy\d_macro\d"),                    0x606060),
+    ("spares",     re.compile(r"^spare_"),                             0x00c8c8),
+    ("revision",   re.compile(r"g_revision"),                          0xff2020),
     ("taps",       re.compile(r"^(TAP_|PHY_EDGE)"),                    0xd8d8d8),
     ("input",      re.compile(r"u_input"),                             0x8040c0),
     ("output",     re.compile(r"u_output"),                            0xc040a0),

@@ -21,6 +21,14 @@ FIRST_PORT = 32
 design = start()
 block = load(design, "4_1_global")
 
+# Spare flops are dont_touch, which bars any change to their pins. The flag
+# is lifted while the chains and the scan enable are joined and set again
+# at the end.
+spare_flops = [inst for inst in block.getInsts()
+               if inst.getName().startswith("spare_") and scan.SCAN_FLOP.match(inst.getMaster().getName())]
+for inst in spare_flops:
+    inst.setDoNotTouch(False)
+
 north_y = dbu(block, regions.REGIONS["north strip"][1])
 west_x = dbu(block, regions.REGIONS["west column"][2])
 width = block.getDieArea().dx()
@@ -125,6 +133,9 @@ for name, (x, y) in places.items():
 buffers["west column"].findITerm(buffer_input).connect(enable)
 buffers["north strip"].findITerm(buffer_input).connect(enable)
 buffers["east column"].findITerm(buffer_input).connect(buffers["north strip"].findITerm(buffer_output).getNet())
+
+for inst in spare_flops:
+    inst.setDoNotTouch(True)
 
 report("scan_enable.txt", [f"scan enable loads in the {name}: {len(loads[name])}" for name in loads])
 for line in lines:

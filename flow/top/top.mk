@@ -87,9 +87,18 @@ $(TOP_STAMPS)/pdn.sha: FORCE $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn.sha
 	$(call top_stage,3_pdn,flow/top/pdn)
 
+# spare cells and revision cells
+$(TOP_STAMPS)/spares.sha: FORCE $(TOP_BUILD)/3_pdn.odb
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/3_pdn.odb flow/common.tcl \
+	    flow/top/spares.py flow/top/regions.py flow/top/macros.py flow/partition/spare_cells.py $(TOP_ODB_TOOLS)
+
+$(TOP_BUILD)/3_1_spares.odb: $(TOP_STAMPS)/spares.sha
+	$(call top_stage,3_1_spares,flow/top/spares)
+	@sed -n '/^zone/,/^clock sinks/p' $(TOP_REPORTS)/spares.txt
+
 # timing-driven global placement
-$(TOP_STAMPS)/global.sha: FORCE $(TOP_BUILD)/3_pdn.odb $(PARTITION_LIBS)
-	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/3_pdn.odb $(PARTITION_LIBS) flow/common.tcl \
+$(TOP_STAMPS)/global.sha: FORCE $(TOP_BUILD)/3_1_spares.odb $(PARTITION_LIBS)
+	@$(PYTHON) flow/stamp.py $@ "$(TOP_SETTINGS)" $(TOP_BUILD)/3_1_spares.odb $(PARTITION_LIBS) flow/common.tcl \
 	    flow/top/views.tcl flow/top/global_place.tcl $($(TOP)_SDC)
 
 $(TOP_BUILD)/4_1_global.odb: $(TOP_STAMPS)/global.sha
@@ -234,6 +243,8 @@ $(TOP_VIEWS)/$(TOP).lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/$(TOP)_$(corner).
 	@test -s $(TOP_VIEWS)/$(TOP).lef -a -s $(TOP_VIEWS)/$(TOP).pins -a -s $(TOP_VIEWS)/$(TOP).sdc \
 	    || { echo "views: abstract, pin order or constraints missing"; exit 1; }
 
+$(TOP)-spares: $(TOP_BUILD)/3_1_spares.odb
+$(TOP)-tree: $(TOP_BUILD)/5_1_tree.odb
 $(TOP)-cts: $(TOP_BUILD)/5_cts.odb
 $(TOP)-global-route: $(TOP_BUILD)/6_1_global_route.odb
 $(TOP)-eco: $(TOP_BUILD)/6_5_eco.odb
@@ -241,7 +252,7 @@ $(TOP)-route: $(TOP_BUILD)/6_final.odb
 $(TOP)-gds: $(TOP_BUILD)/6_final.gds
 $(TOP)-views: $(TOP_VIEWS)/$(TOP).lef
 
-.PHONY: $(TOP)-cts $(TOP)-global-route $(TOP)-eco $(TOP)-route $(TOP)-gds $(TOP)-views
+.PHONY: $(TOP)-spares $(TOP)-tree $(TOP)-cts $(TOP)-global-route $(TOP)-eco $(TOP)-route $(TOP)-gds $(TOP)-views
 
 # ----------------------------------------------------------------------------
 # Floorplan checks of both levels

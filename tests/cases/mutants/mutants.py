@@ -254,7 +254,8 @@ def run_bench(name, out, runs):
     rtl_list, bench_list, plusargs, top = bench_files()
     sources = [os.path.join(rtl, os.path.basename(f)) for f in rtl_list]
     sources += [os.path.join(ROOT, f) for f in bench_list]
-    sources.insert(0, os.path.join(ROOT, "tb", "unit", "icg_model.sv"))
+    sources[:0] = [os.path.join(ROOT, "tb", "unit", name)
+                   for name in ("icg_model.sv", "tie_high_model.sv", "tie_low_model.sv")]
     obj = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
