@@ -14,7 +14,8 @@ worked through it for ordinary operation, for limits, errors and mode changes, a
 of area, pins, timing and power. Each fault below was shown by a failing case. The fix is now part
 of the Reference Builder Specification, whose sections the fix column names. A second reading of
 the plan added the cases R13 to R18. Row R19 is a later change to the RTL, entered with the
-sign-off items that gave its reason. Row R20 comes from the review of ECO 1 (spec section 10).
+sign-off items that gave its reason. Row R20 comes from the review of ECO 1 (spec section 10), and
+rows R21 to R24 from the review of release 2.0's spare cells and revision cells (spec section 11).
 
 The last column names a test or run that has passed and shows the fix. R09 is the sign-off run of
 the routed partition and R12 that of the routed top, each with the check or bench test that shows
@@ -200,9 +201,50 @@ sign-off, and medium where it would give wrong results in some operating case.
        counted or not. A region-15 update runs through the update pipeline and is dropped only at
        the macro write, so it stays in flight as in release 1.2 (spec 2.8, case 3).
      - ECO bench, ``test=eco1``, a tile whose first output cycle is region 15 with a swap
-       pending: passes on the patched RTL and, in ``gatesim``, on the ECO's netlist (R21).
+       pending: passes on the patched RTL and, in ``gatesim``, on the ECO's netlist (R21). In
+       release 2.0 the same test is ``test=region15`` of the block's bench, which passes on the RTL
+       at commit a59e678.
+   * - R21
+     - A metal fix that adds a register with a synchronous reset needs a flop, an AND2 and an
+       AOI22 and inverter as scan mux, and must cut a chain. Clusters of 20 over 12 kinds run out
+       at two bits, and unstitched spare flops break full scan.
+     - high
+     - Spare flops are the block's own scan cell (``SDFHx1``) with D tied low, stitched into the
+       nearest chain by the scan stage (spec 11.2, 11.3).
+     - CI at commit a59e678: ``scan_shift.py`` through the 8 chains of the placed partition and
+       the 4 of the placed top, spare flops included (34 and 64). ``check_floorplan.py``,
+       ``spares:chains``, at both levels, and its damage case with a spare flop taken off its
+       chain.
+   * - R22
+     - Spare flops clocked from the nearest register's net land on ``aclk`` beside the AXI4-Lite
+       slave or behind a clock gate, so a later ``clk`` fix miscounts and moving a CK pin changes
+       the tree.
+     - medium
+     - Every spare flop is on the ungated ``clk`` net and balanced by the tree stage as a sink;
+       separate ``aclk`` spares lie in the north strip (spec 11.2).
+     - CI at commit a59e678: ``check_floorplan.py``, ``spares:clocks``, which traces each spare
+       flop's clock to its port or to the divider's gate, and its damage case with a spare flop
+       behind a clock gate. Balance after the tree: the trials R23 (``runs/r23_release20_trials.rst``).
+   * - R23
+     - One percent in clusters of 20 gives about six clusters at the top, about 84 um from a
+       register in a 337 um column, a detour of about 130 ps at SS against +44 ps of setup slack.
+     - medium
+     - Largest register distance of 20 um, derived from a detour budget of 25 ps at SS; clusters
+       of 14 cells placed so that every row site lies within 20 um; every spare LVT (spec 11.1 to
+       11.3).
+     - CI at commit a59e678: ``check_floorplan.py``, ``spares:distance``, on both placed levels,
+       and its damage case with a register 95 um from any cluster. Open: the sign-off slack of
+       release 2.0, whose release run has not been made.
+   * - R24
+     - CI holds the database after global placement to the targets. Spares inserted after global
+       placement are not in it, so the distance check cannot run.
+     - medium
+     - Spares are inserted after the power grid and before global placement as fixed instances,
+       in the stage ``3_1_spares`` (spec 11.3).
+     - CI at commit a59e678: ``check_floorplan.py`` on the placed partition and the placed top,
+       both of which hold the spares.
 
-No row has an open part.
+Row R23 has an open part, the sign-off slack of release 2.0.
 
 3. Top IR Load
 ==============

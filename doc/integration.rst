@@ -25,6 +25,11 @@ of the grid of R18, an earlier attempt, for comparison. Timing figures rest on t
 typical-only timing views, and power and IR figures on the macros' placeholder power views, so all
 of them are estimates.
 
+Release 2.0, in preparation and not yet signed off, is a new layout on all layers with ECO 1 in
+its RTL, revision 0x03 and spare cells at both levels (section 12). Its pins and pin order are to
+equal release 1.2's, which ``make check-release-pins`` checks on its hand-off. The figures of the
+other sections are those of release 1.3 until its release run.
+
 ECO 1 (specification, section 10) changes only the top's histogram and ``ID`` register. A block
 built with it reads revision 0x02 in ``ID`` bits 15:8, and its region-15 counters stay zero. The
 ECO keeps the top's ports, pins, pin order, outline, clock tree and placement, and adds 13 cells.
@@ -442,3 +447,24 @@ inputs under ``tests/cases``.
 
 The macros are black boxes in DRC and LVS, taken as their LEF pins. The ``levels`` check of the top
 passes on the partition's ``SIGNOFF PASS`` (R22).
+
+12. Spare and Revision Cells
+============================
+
+Release 2.0 holds spare cells at both levels, so that a later fix can be made on the metal masks
+alone (specification, section 11). Each cluster holds one of each spare kind, its own tie-high and
+its own tie-low cell. Every input of a spare is on the cluster's tie-low net
+(``spare_ZONE_NN_tie_low``), and the spares' outputs are open. A fix that takes a spare cuts its
+inputs from that net and wires them and its output on metal. The spare flip-flops are on the scan
+chains, with D on the tie-low net, SE on ``scan_en`` and CLK on ``clk`` (``aclk`` for the
+``aclk_flop`` kind), so a register added by a fix is scanned in place. Every spare is LVT and
+dont_touch, and every row site of a level lies within 20 um of a cluster.
+
+The ``ID`` revision (bits 15:8) is driven by eight pairs of a tie-high and a tie-low cell, one pair
+a bit. A metal-only release changes its revision by moving each changed bit's wire from one cell
+of its pair to the other.
+
+The tables below are generated from the spare stage reports of the trials R23, whose spare stage
+ran on the floorplan of commit a59e678. The release run of release 2.0 writes them again.
+
+.. include:: spare_cells.rst

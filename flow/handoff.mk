@@ -199,3 +199,14 @@ test-check-release-pins:
 	@echo "test-check-release-pins: the moved pin failed all four digests, as it must"
 
 .PHONY: check-release-pins test-check-release-pins
+
+# ----------------------------------------------------------------------------
+# Spare and revision cell tables of the integration notes
+# ----------------------------------------------------------------------------
+# Written from the spare stage reports of both levels; RUN names the run.
+spare-table:
+	@test -n "$(RUN)" || { echo "spare-table: name the run, e.g. RUN=R24"; exit 1; }
+	$(PYTHON) scripts/spare_table.py --partition $(BUILD)/$(PARTITION)/reports/spares.txt \
+	    --top $(TOP_BUILD)/reports/spares.txt --run $(RUN) --output doc/spare_cells.rst
+
+.PHONY: spare-table

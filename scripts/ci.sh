@@ -12,11 +12,12 @@ LOGS=build/ci
 mkdir -p "$LOGS"
 source scripts/steps.sh
 
-# A signoff run passes here when its verdict is PARTIAL or better.
+# A signoff run passes here when its verdict is PARTIAL or better. JOBS sets
+# its parallel jobs.
 signoff_step() {
     local log=$1
     shift
-    signoff run "$@" -j "$THREADS" > "$log.out" 2>&1
+    signoff run "$@" -j "${JOBS:-$THREADS}" > "$log.out" 2>&1
     local status=$?
     cat "$log.out"
     [ $status -eq 0 ] && tail -n 1 "$log.out" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"
@@ -26,10 +27,12 @@ signoff_step() {
 # Layout through placement, beside the function checks
 # ----------------------------------------------------------------------------
 # The top is placed with the partition's placed views, so that both levels'
-# spare cells and scan chains are checked on a placed database.
+# spare cells and scan chains are checked on a placed database. The layout
+# is the longest step, so it keeps every thread, and the bench runs beside
+# it take half as many jobs.
 HALF=$(( (THREADS + 1) / 2 ))
 step platform     make platform
-step_beside flow  bash -c "make ci-flow THREADS=$HALF && make ref_builder-place VIEWS_DIR=build/ref_partition THREADS=$HALF"
+step_beside flow  bash -c "make ci-flow THREADS=$THREADS && make ref_builder-place VIEWS_DIR=build/ref_partition THREADS=$THREADS"
 
 # ----------------------------------------------------------------------------
 # Function
@@ -40,9 +43,9 @@ step compare      python3 scripts/compare_model.py
 step compare_fail python3 scripts/compare_model.py --self-test
 step xprop        python3 scripts/xprop_reset.py
 step xprop_fail   python3 scripts/xprop_reset.py --self-test
-step bench_partition signoff_step "$LOGS/bench_partition" signoff/ref_partition.toml \
+JOBS=$HALF step bench_partition signoff_step "$LOGS/bench_partition" signoff/ref_partition.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ref_partition.ci
-step bench_top    signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
+JOBS=$HALF step bench_top signoff_step "$LOGS/bench_top" signoff/ref_builder.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ref_builder.ci
 join_steps
 

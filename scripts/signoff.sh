@@ -54,7 +54,7 @@ step level_skew       make level-skew THREADS=2
 step throughput       make throughput-latency THREADS=2
 step instances        make instance-count
 step mutant_proofs    make mutant-proofs
-step floorplan        make check-floorplan-partition check-floorplan-top THREADS=2
+step floorplan        make check-floorplan-partition check-floorplan-top check-floorplan-final THREADS=2
 step scan_partition   python3 scripts/scan_shift.py --netlist build/ref_partition/6_final.v
 step scan_top         python3 scripts/scan_shift.py --netlist build/ref_builder/6_final.v --expect-chains 4 \
                       --lef build/ref_partition/views_final/ref_partition.lef

@@ -287,11 +287,17 @@ check-floorplan-partition: $($(PARTITION)_DIR)/4_place.odb
 check-floorplan-top: $(TOP_BUILD)/4_place.odb
 	$(call floorplan_check,$(TOP),$<,$(TOP_LOGS)/check_floorplan.log)
 
+# The same checks on the routed databases, read as they stand: spares and
+# revision cells must come through every repair and ECO as placed.
+check-floorplan-final:
+	$(call floorplan_check,$(PARTITION),$($(PARTITION)_DIR)/6_final.odb,$($(PARTITION)_DIR)/logs/check_floorplan_final.log)
+	$(call floorplan_check,$(TOP),$(TOP_BUILD)/6_final.odb,$(TOP_LOGS)/check_floorplan_final.log)
+
 test-check-floorplan: $($(PARTITION)_DIR)/4_place.odb
 	$(call floorplan_case,$(PARTITION),$<,$(BUILD)/check_floorplan/$(PARTITION)/bad)
 
 test-check-floorplan-top: $(TOP_BUILD)/4_place.odb
 	$(call floorplan_case,$(TOP),$<,$(BUILD)/check_floorplan/$(TOP)/bad)
 
-.PHONY: $(PARTITION)-placed-views check-floorplan-partition check-floorplan-top
+.PHONY: $(PARTITION)-placed-views check-floorplan-partition check-floorplan-top check-floorplan-final
 .PHONY: test-check-floorplan test-check-floorplan-top

@@ -1,0 +1,171 @@
+.. ============================================================================
+.. r23_release20_trials.rst : release 2.0 trials with spare cells
+.. ============================================================================
+
+======================================================
+R23 Release 2.0 Trials: Spare Cells and Revision Cells
+======================================================
+
+The trials R23 place release 2.0's spare clusters and revision cells at both levels and read the
+two causes that release 1.2 left open. They ran on commit a59e678 and the uncommitted state just
+before it. None is a release run: release 2.0 is not signed off.
+
+1. Spare Stage on Release 1.3's Databases
+=========================================
+
+The stage ``3_1_spares`` was first run on copies of R22's partition and top databases up to the
+power grid, on 4 threads, with the new RTL at the top. The partition went through the tree stage,
+the top through its tree and four hold stages. The top was placed with the partition's placed
+views, since those are what a trial can have before the partition is routed.
+
+The stage placed the clusters below, 14 cells in two rows of about 3 um each (three rows where the
+free sites are narrow), and checked their legality itself, since ``check_placement`` rejects a
+database whose other cells are not yet placed:
+
+=========  ======================  ===============================
+Level      Clusters by zone        Bound
+=========  ======================  ===============================
+Partition  west 4, band 16,        every row site within 19.76 um,
+           lane 6, channel 8       every register within 18.52 um
+Top        west 14, east 14,       every row site within 19.06 um,
+           north 27                every register within 18.14 um
+=========  ======================  ===============================
+
+The partition holds 476 spare cells (54.0 um\ :sup:`2`) and 34 new ``clk`` sinks, and the top 779
+(90.7 um\ :sup:`2`) with 55 ``clk`` and 9 ``aclk`` sinks. At the top the 20 um bound in columns 18 um
+wide takes a cluster every 23.5 um, so the spares are 3.5% of its placed cells, against about 2%
+in the plan. The eight revision pairs lie abutting in one row at x 160.70 to 163.30 um, y 371.25
+um, under the ``s_axi_rdata`` pins.
+
+The spare flops are dont_touch, and that broke more than the tree builder. Any buffering of a net
+on their SE or SI pins stopped the run:
+
+.. code-block:: text
+
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_bank2/g_slot\[0\].word_q\[6\]$_DFF_P_/QN'.
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'spare_east_08_flop/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net scan_enable_east
+
+The first came from the partition's hold repair on a chain into ``spare_channel_02_flop/SI``, the
+second from the top's placement repair of the scan enable. The stages now lift dont_touch from the
+spare flops only around the steps that buffer or move their pins (scan stitching, the scan enable
+tree, port buffers, the tree build, slew repairs and hold repairs) and set it again right after.
+Every spare and revision cell was compared between the spare stage's database and those after
+placement, the tree and the top's hold stages: master, place, orientation, tie connections and
+dont_touch were unchanged.
+
+The spare flops were balanced as ordinary sinks. At SS after the tree they arrived at 368 to 392
+ps in the partition (other registers 347 to 418 ps), at 918 to 964 ps on the top's ``clk`` (916 to
+965 ps) and at 1127 to 1143 ps on ``aclk`` (1125 to 1143 ps). All 34 and 64 spare flops are on
+chains, which are now 466 or 467 flops long in the partition and 632 or 633 at the top.
+
+The partition's figures against R22 are listed below (ps at SS unless named).
+
+==========================================  ===============  ===============
+Figure                                      R22              With spares
+==========================================  ===============  ===============
+Placement setup WNS / hold WNS              +153.4 / -6.5    +155.4 / -6.6
+Cells at placement                          31,256           31,753
+Cells and macros over core, placement       50.37%           50.66%
+Setup after the tree, SS / FF               +74.4 / +301.2   +121.9 / +309.0
+Hold after the tree, SS / FF                +14.8 / +9.0     +22.9 / +5.6
+Hold buffers of the tree stage              1,598            1,667
+Cells and macros over core, after the tree  52.18%           52.5%
+==========================================  ===============  ===============
+
+At the top the placed views gave a setup miss after the tree, -90.4 ps at SS, with or without the
+spares (-117.4 ps without them, on the same netlist and views). The worst path ends at
+``u_partition2/rst_n``, whose setup arc in the placed view is 353.9 ps: the partition's reset net
+has no buffer tree before its own tree stage. With R22's routed views the same stage met +27.0 ps.
+The spares are not the cause, and the top is therefore judged only with routed partition views.
+
+2. Checks
+=========
+
+``scripts/check_floorplan.py`` gained the items ``spares:contents``, ``kinds``, ``clusters``,
+``masters``, ``fixed``, ``dont_touch``, ``ties``, ``outputs``, ``compact`` (a cluster's box at most
+10 um wide plus tall), ``distance``, ``clocks``, ``scan_enable`` and ``chains``, and at the top
+``revision:cells``, ``side_by_side``, ``wiring`` and ``value``. On R22's placed databases, which hold
+no spares, every new item failed, as it must (FLOORPLAN FAIL on 13 items in the partition and 17 at
+the top, with revision value 0x00). On the new placed databases both levels gave FLOORPLAN PASS,
+with the revision read from the layout as 0x03. The damage cases now also move a spare cell 30 um,
+retype one to RVT, clock a spare flop behind a gate, put its SE on the tie-low, open an input,
+load an output, leave a cell PLACED, clear dont_touch, remove a cell, take a spare flop off its
+chain and split a revision pair; the check failed on every listed item at both levels.
+``scan_shift.py`` passed 8 of 8 partition chains and 4 of 4 top chains on the placed netlists with
+the spares in.
+
+3. RTL and Bench
+================
+
+ECO 1 moved from its patch into ``rtl/``, the model, the bench and the tests, with revision 0x03.
+The model tests passed (55), the RTL comparison 10 of 10, xprop 10 of 10, and the bench 10 of 10
+runs at the top (``test=region15`` among them) and all runs at the partition. Coverage of the top
+is 99.6% of lines and 99.1% of branches, and mutants 93.3% (control 95%), with survivors only in
+code that this change did not touch. The top synthesizes to 12,130 cells, with both cells of all
+eight revision pairs kept by ``(* keep *)``. With the revision set to 0x02 in a scratch copy, every
+one of the 10 top runs failed at its ``ID`` read.
+
+4. The Two Open Items of Release 1.2
+====================================
+
+4.1 Flat setup on ``scan_in[28]``
+---------------------------------
+
+R22's flat timing held by +0.5 ps at SS in func on ``scan_in[28]`` to the SI pin of
+``u_partition3/u_input/beat_data[107]``:
+
+.. code-block:: text
+
+      1   54.1   15.4   31.2  714.4 v wire2720/Y (BUFx12f_ASAP7_75t_R)
+      1    0.6   66.2  603.7 1318.1 v u_partition3/hold3837/Y (HB4xp67_ASAP7_75t_R)
+
+Every top scan input enters on the south edge of the die (x 9.6 to 32.6 um), and the partitions'
+scan inputs lie on their south edges at x 7.7 to 21.1 um. The net from ``wire2720``, one BUFx12f
+at y = 9.2 um in the west column, runs 267 um up the column to partition 3's pin at y = 259.2 um
+with no repeater, because the top's placement repair took the longest wire that the slew limit
+allows. At placement its estimate put 468 ps of slew on the partition's pin, where the
+partition's shift-mode hold repair had put an HB4xp67 right at the pin. The partition's placed
+and routed views show only part of this (setup +471 ps at the top), so it showed only in flat
+timing.
+
+The top's placement repair now cuts wires at 150 um (``repair_design -max_wire_length 150``), the
+shortest length at which the resizer reports no delay penalty (RSZ-0065). On R22's top at
+placement this put 89 buffers on 34 nets and took the slew at partition 3's pin from 468.5 to
+136.5 ps; the top's worst setup at placement moved from +73.1 to +70.5 ps. A length of 100 um
+gave 153 buffers on 89 nets and +62.0 ps. The flat figure of release 2.0 is read from its routed
+levels.
+
+4.2 Hold buffers on the top's input ports
+------------------------------------------
+
+R22's routed top at FF in func, on ``fs_data[317]``:
+
+.. code-block:: text
+
+          8.6    0.6  272.3 ^ u_input/beat_data[768]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 0.0  272.3 v input external delay
+   ...
+         14.3    1.6  313.4 ^ u_input/beat_data[317]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 8.0  321.4   clock uncertainty
+                 0.0  321.4   clock reconvergence pessimism
+                 5.6  327.0   library hold time
+                        2.7   slack (MET)
+
+The port's minimum delay counts from the clock pin of the register nearest the mean arrival
+(``at_mean_arrival``), timed with the early derate, and the capture register's clock is timed with
+the late derate. The two clock paths part after the second trunk buffer, and no common path is
+credited. The 5% derates on about 290 ps of latency at FF put the capture 41 ps after the
+reference, against a mean offset of the input registers of -9.2 ps from the top's mean (1,024
+``beat_data`` registers, -18.9 to -1.1 ps). With the hold uncertainty (8 ps) and hold time (5.6
+ps) each input needs about 20 to 50 ps of data delay, which the hold stage gives with one or two
+delay cells. Clocking the input registers earlier would remove the need, but the port registers
+must lie within 30 ps of the mean at every corner, and they already span 28.7 ps at FF in R22.
+The need is therefore set by the port budget's method and the derates, and no cause inside the
+flow was found. What raised the count from R18 to R20 was not read, since R18's databases no
+longer exist. Release 2.0's count is read in section 5.
+
+5. Trial Layout
+===============
+
+Not yet written.
