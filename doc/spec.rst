@@ -586,12 +586,15 @@ Level              Zone                                          Clusters  Spare
 ``ref_partition``  bank pin channels, one each                   8         112
 ``ref_builder``    west column                                   14        196
 ``ref_builder``    east column                                   14        196
-``ref_builder``    north strip, 9 of them with an ``aclk`` flop  27        387
+``ref_builder``    north strip, 5 of them with an ``aclk`` flop  23        327
 =================  ============================================  ========  ===========
 
 The spare cells include each cluster's two tie cells. A partition therefore holds 476 and the top
-779, with 34 spare flip-flops in each partition copy and 55 ``clk`` and 9 ``aclk`` spare
-flip-flops at the top.
+719, with 34 spare flip-flops in each partition copy and 51 ``clk`` and 5 ``aclk`` spare
+flip-flops at the top. In the north strip each pin channel of a register file pair holds one
+cluster, at mid-height, and each gap between two pairs one more. The channels also carry the
+histogram's logic and the register files' pins on M4, and a second cluster in each channel
+spread that logic so far that global route detoured its nets by up to 776 um.
 
 11.4 Revision Cells
 -------------------

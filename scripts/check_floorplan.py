@@ -56,7 +56,7 @@ TARGETS = {
         "macro": "fakeregfile_128x64",
         "macros": 8,
         "settings": ["flow/top/regions.py", "flow/top/macros.py"],
-        "spare_clusters": {"west": 14, "east": 14, "north": 27},
+        "spare_clusters": {"west": 14, "east": 14, "north": 23},
         "aclk_spare_range": (2, None),
         "aclk_zone": "north",
         "aclk_gate": "u_clock_divider/u_icg",
@@ -802,9 +802,10 @@ def check_partition(level, target, settings, unstitched):
     result(not bare, "keepouts:backs", f"{len(macros) - len(bare)} of {len(macros)} macro backs under soft "
                                        f"blockages; {len(logic)} logic cells placed on them")
 
-    # Utilization of cells and macros over the core
+    # Utilization of cells and macros over the core, fill left out
     core = block.getCoreArea()
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER")
     share = utilization_share(area, core.dx() * core.dy())
     spares = utilization_share(spare_area(block), core.dx() * core.dy())
     low, high = target["utilization"]

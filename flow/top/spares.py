@@ -103,9 +103,14 @@ revision_lines.append(f"revision row x {microns(block, box[0]):.2f} to {microns(
 # ----------------------------------------------------------------------------
 # Grids of clusters, sized so that every row site lies within 20 um of one:
 # fourteen down each column (18.2 um wide), two rows of four at each end of
-# the strip (34.6 um tall), two in each pin channel and one in each gap
+# the strip (34.6 um tall), one in each pin channel and one in each gap
 # between pairs. North clusters within 40 um of the AXI4-Lite pins, beside
 # which the slave's registers lie, also hold a flop on aclk.
+#
+# A pin channel takes one cluster, at mid-height. With two, the channels'
+# histogram logic spread out, and global route detoured its write data nets
+# across the register files by up to 776 um (274,576 um of wire, against
+# 207,875 um with one).
 AXI_REACH_UM = 40.0
 axi_pins = port_span("s_axi_")
 
@@ -114,7 +119,7 @@ plan += [("east", east, target, spare_cells.KINDS) for target in spare_cells.gri
 north = [(strip_west, target) for target in spare_cells.grid(strip_west, 4, 2)]
 north += [(strip_east, target) for target in spare_cells.grid(strip_east, 4, 2)]
 for channel in channels:
-    north += [(channel, target) for target in spare_cells.grid(channel, 1, 2)]
+    north += [(channel, target) for target in spare_cells.grid(channel, 1, 1)]
 for gap in gaps:
     north += [(gap, target) for target in spare_cells.grid(gap, 1, 1)]
 for zone, target in sorted(north, key=lambda item: (item[1][0], item[1][1])):
