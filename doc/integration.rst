@@ -465,6 +465,6 @@ a bit. A metal-only release changes its revision by moving each changed bit's wi
 of its pair to the other.
 
 The tables below are generated from the spare stage reports of the trials R23, whose spare stage
-ran on the floorplan of commit a59e678. The release run of release 2.0 writes them again.
+ran with the scripts of commit a2aea6c. The release run of release 2.0 writes them again.
 
 .. include:: spare_cells.rst

@@ -34,6 +34,7 @@ R19    ref_partition  make signoff  +74.1     0         -3.1       0         n/a
 R20    both           make signoff  +47.4     0         +4.6       0         0      82,507      0b5f890  r20_release.rst
 R21    ref_builder    ECO 1 trials  +44.4     0         +4.5       0         0      82,508      4a7c377  r21_eco1_trials.rst
 R22    both           make signoff  +44.4     0         +4.5       0         0      82,508      688f7ad  r22_release.rst
+R23    ref_partition  2.0 trials    +107.8    0         +8.0       0         0      10,159      a59e678  r23_release20_trials.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
@@ -51,3 +52,6 @@ R21 is a set of three ECO 1 trials on R20's routed top; its row gives the third 
 ECO, signed off with ``signoff/ref_builder_eco1.toml``.
 R22 is release 1.3, with ``SIGNOFF PASS`` for the partition and for ECO 1's top, and gives the
 ECO's top's figures; its partition and base top repeat R20's, and its ECO's top R21's third trial.
+R23 is a set of release 2.0 trials with spare cells; its row gives the partition, routed and signed
+off with every check passing but ``record``. Its top trials ran to global route and are in the
+record.

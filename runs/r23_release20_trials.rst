@@ -7,8 +7,8 @@ R23 Release 2.0 Trials: Spare Cells and Revision Cells
 ======================================================
 
 The trials R23 place release 2.0's spare clusters and revision cells at both levels and read the
-two causes that release 1.2 left open. They ran on commit a59e678 and the uncommitted state just
-before it. None is a release run: release 2.0 is not signed off.
+two causes that release 1.2 left open. They ran on commits a59e678 and a2aea6c and the uncommitted state
+just before the first. None is a release run: release 2.0 is not signed off.
 
 1. Spare Stage on Release 1.3's Databases
 =========================================
@@ -168,4 +168,87 @@ longer exist. Release 2.0's count is read in section 5.
 5. Trial Layout
 ===============
 
+5.1 Partition
+-------------
+
+The partition was built from its synthesized netlist to its routed views in a copy of the tree
+just before commit a59e678 (the same scripts but for one comment line), on 8 threads, in 91
+minutes beside CI and the top's trials. Global route had no overflow, detailed route ended with 0 violations, and the hold ECO
+took 10 buffers in one round. The figures against R22 are listed below (ps).
+
+=====================================  =====================  =====================
+Figure                                 R22                    R23
+=====================================  =====================  =====================
+Setup WNS at SS / TT / FF (sign-off)   +74.0 / n.r. / n.r.    +107.8 / +277.9 /
+                                                              +335.6
+Hold WNS at SS / TT / FF (sign-off)    +12.1 / +9.2 / +8.0    +21.7 / +12.5 / +8.0
+Port skew at SS (sign-off)             34.4                   27.8
+Clock slew at TT (sign-off)            37.9                   40.7
+Power at TT, full rate (mW, estimate)  36.45                  36.67
+Drop (sign-off, estimate)              0.49% / 0.51%          0.56%
+Final cells (SLVT share)               34,180 (12.2%)         34,767 (12.0%)
+Synthesized cells, counted             30,883, 29,813         30,883, 29,813
+Detailed route wire                    227,836 um             230,455 um
+Hold ECO                               27 buffers, 2 rounds,  10 buffers, 1 round,
+                                       38 min                 23 min
+Clock latency of the views, SS / FF    n.r.                   296.8 / 185.1
+=====================================  =====================  =====================
+
+(n.r.: not in R22's record.) Its sign-off, ``signoff run signoff/ref_partition.toml`` on 4
+threads, gave ``SIGNOFF FAIL ref_partition (not signed off): 28 passed; failed: record``: every
+check passed, ``equiv``, ``rtl``, ``lvs`` and ``bench`` among them, and only ``record`` failed,
+since the run did not renew ``runs/signoff.csv`` and its figures differ from R22's. The floorplan
+check on the routed database (``check_floorplan.py`` on ``6_final.odb``) passed once its
+utilization left the fill out (52.6% of the core), with every spare as placed and the largest
+register distance 18.52 um. The scan shift simulation passed all eight chains of the final
+netlist.
+
+5.2 Top: two clusters in each pin channel
+-----------------------------------------
+
+The top was first built from commit a59e678's scripts with R22's routed partition views. Its
+global route took 39 extra iterations (R22: 17), and the stage stopped at legalization after the
+repair:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 274576 um
+   [INFO RSZ-0038] Inserted 803 buffers in 149 nets.
+   [ERROR DPL-0036] Detailed placement failed.
+
+Before the repair, setup at SS was -2,606 ps and slew reached 5.3 ns on the histogram's nets. The
+nets with the longest detours were the write data of the register files, such as
+``u_histogram/u_copy1_macro0.write_data[35]``, 59 um between its pins and 814 um as routed. Their
+drivers and loads lie where R22 put them, so the routing across the register files had lost
+capacity. Global route was then run on three variants of the north strip's clusters, from the
+spare stage to global route, each on 5 or 6 threads:
+
+========================================  ==========  ==========  ========  ==============
+North strip clusters                      Iterations  Wire (um)   Largest   Top hold
+                                                                  register  buffers
+========================================  ==========  ==========  ========  ==============
+R22, no spares                            17          205,357     n/a       2,659 + 218
+Two in each pin channel, one in each gap  39          274,576     18.14     2,520 + 204
+None in the register file block           18          207,192     77.98     2,596 + 202
+One in each gap only                      21          207,800     31.05     2,391 + 193
+One in each pin channel and each gap      22          207,875     18.58     2,385 + 191
+========================================  ==========  ==========  ========  ==============
+
+(Largest register: distance in um to the nearest cluster on the placed database. Hold buffers: the
+func FF session and the other three.) The last arrangement keeps every row site within 19.33 um
+of a cluster and routes as R22 did, and commit a2aea6c takes it: 51 clusters at the top, 719 spare
+cells, 51 ``clk`` and 5 ``aclk`` spare flops. After global route's repair its worst setup at SS
+was -0.2 ps (R22: +10.6 ps), on ``fs_side[26]`` through three HB4xp67 hold cells of 106 to 141
+ps each (section 4.2).
+
+5.3 Top with the partition of section 5.1
+-----------------------------------------
+
 Not yet written.
+
+6. Not Run
+==========
+
+No run of release 2.0 has been made with ``make signoff``. The top's sign-off, flat timing, level
+skew, the buffer census, the hand-off and its pin check against release 1.2 have not been run on
+release 2.0's layout.
