@@ -567,9 +567,11 @@ A flow stage at each level inserts the clusters after the power grid and before 
 as fixed instances on row sites chosen by query of the floorplan, so that the placed database that
 CI checks already holds them. Instances are named ``spare_ZONE_NN_KIND`` (for example
 ``spare_band_03_nand2``), and the cluster's tie-low net ``spare_ZONE_NN_tie_low``. Every spare and
-tie net is dont_touch, so that no repair, resizing or buffering changes them. The tree builder
-cannot take a dont_touch flip-flop, so the clock tree stage lifts the flag from the spare
-flip-flops while the tree is built and sets it again after. The scan stage stitches the spare
+tie net is dont_touch, so that no repair, resizing or buffering changes them. The tree builder and
+the resizer stop on a dont_touch flip-flop whose pins they must move or buffer, so the steps that
+do so (scan stitching, the scan enable tree, port buffers, the tree build, and the slew and hold
+repairs) lift the flag from the spare flip-flops and set it again right after. The floorplan
+check on each routed database finds a spare that was changed meanwhile. The scan stage stitches the spare
 flip-flops into the nearest chain with the other registers, so chain order and length are those of
 release 2.0.
 
@@ -606,7 +608,8 @@ their nets dont_touch.
 11.5 Checks
 -----------
 
-The floorplan check reads the placed database of each level in CI and in ``make signoff``. It fails
+The floorplan check reads the placed database of each level in CI and in ``make signoff``, and
+the routed databases in ``make signoff``. It fails
 when a cluster lacks a kind or holds a cell of another threshold voltage, when a spare is not fixed
 or not dont_touch, when a tied input is not on its cluster's tie-low net or a spare output has a
 load, when a register lies over 20 um from its nearest cluster, when a spare flip-flop is not on

@@ -129,12 +129,33 @@ partition's shift-mode hold repair had put an HB4xp67 right at the pin. The part
 and routed views show only part of this (setup +471 ps at the top), so it showed only in flat
 timing.
 
-The top's placement repair now cuts wires at 150 um (``repair_design -max_wire_length 150``), the
-shortest length at which the resizer reports no delay penalty (RSZ-0065). On R22's top at
-placement this put 89 buffers on 34 nets and took the slew at partition 3's pin from 468.5 to
-136.5 ps; the top's worst setup at placement moved from +73.1 to +70.5 ps. A length of 100 um
-gave 153 buffers on 89 nets and +62.0 ps. The flat figure of release 2.0 is read from its routed
-levels.
+Commit a59e678 first cut every top wire at 150 um at placement (``repair_design
+-max_wire_length 150``), the shortest length at which the resizer reports no delay penalty
+(RSZ-0065). On R22's top at placement this put 89 buffers on 34 nets and took the slew at
+partition 3's pin from 468.5 to 136.5 ps; the top's worst setup at placement moved from +73.1 to
++70.5 ps. In the top trial of section 5.3, flat timing after detailed route held the paths from
+the scan ports into the partitions by +238.4 ps (R22: +0.5 ps), but missed setup by 19.7 ps on
+one path that the cut had changed:
+
+.. code-block:: text
+
+     2   10.4   44.2   86.1  911.4 v place3480/Y (BUFx3_ASAP7_75t_L)
+     2   26.1   15.7   58.2  969.5 v wire4070/Y (BUFx16f_ASAP7_75t_R)
+     1    0.6   32.8  207.3 1176.8 v u_partition0/hold4285/Y (HB4xp67_ASAP7_75t_R)
+                74.3   14.1 1236.0 v u_partition0/u_input/u_beat_gate.u_cell/ENA (ICGx1_ASAP7_75t_R)
+                            -19.7   slack (VIOLATED)
+
+``in_valid`` leaves the beat check at the north end of the west column for all four partitions.
+In R22 one BUFx3 drove its 174 um to partitions 0 to 2; the cut added a BUFx16f stage in front of
+partitions 0 and 1, and the enable arrives at the partition's first clock gate, whose clock comes
+early. R22's worst path from the top into a partition held by +60.3 ps.
+
+The cut was therefore replaced by repeaters on the scan inputs alone: the top's placement stage
+puts a BUFx4 at each partition pitch (84.48 um) on the scan inputs of partitions 1 to 3, by the
+west column's east edge, behind any buffer that global placement put on the way. On R22's top at
+placement this gave 38 repeaters, 68.4 ps of slew at partition 3's pin, and the top's worst setup
+at placement unchanged at +73.1 ps. That version has not been routed yet, so its flat figure is
+still to be read in the release run.
 
 4.2 Hold buffers on the top's input ports
 ------------------------------------------
@@ -244,7 +265,29 @@ ps each (section 4.2).
 5.3 Top with the partition of section 5.1
 -----------------------------------------
 
-Not yet written.
+The top was then built with commit a2aea6c's scripts (the 150 um cut of section 4.1 included) and
+the routed views of the partition of section 5.1, on 8 threads. Its placed database passed the
+floorplan check with 719 spares (3.24% of its cells), every register within 18.58 um of a cluster
+and the revision read as 0x03, and the scan shift simulation passed its four chains (630 or 631
+flops, 56 spares in all). The figures against R22 follow (ps at SS unless named).
+
+======================================  =========================  =========================
+Figure                                  R22                        R23
+======================================  =========================  =========================
+Setup after the tree and its repair     +27.0                      +24.8
+Hold buffers, func FF session + others  2,659 + 218                2,738 + 207
+Func FF hold TNS before its repair      -49,439                    -48,400
+Setup after the hold stages             +25.8                      +24.3
+Global route iterations and wire        17, 205,357 um             24, 208,005 um
+Setup after global route's repair       +10.6                      +15.0
+Detailed route wire and violations      175,596 um, 0              177,680 um, 0
+======================================  =========================  =========================
+
+Flat timing (``make flat-timing``) was run on the detailed route's database, with its own
+extraction, before the top's hold ECO. Setup held by +238.4 ps from the scan ports into the
+partitions and missed by 19.7 ps at partition 0's beat clock gate (section 4.1), and hold held by
++2.4 ps. The hold ECO stages had not ended when the session's work stopped, so the top was not
+signed off and its routed figures are those of the detailed route.
 
 6. Not Run
 ==========
