@@ -150,12 +150,16 @@ In R22 one BUFx3 drove its 174 um to partitions 0 to 2; the cut added a BUFx16f 
 partitions 0 and 1, and the enable arrives at the partition's first clock gate, whose clock comes
 early. R22's worst path from the top into a partition held by +60.3 ps.
 
-The cut was therefore replaced by repeaters on the scan inputs alone: the top's placement stage
-puts a BUFx4 at each partition pitch (84.48 um) on the scan inputs of partitions 1 to 3, by the
-west column's east edge, behind any buffer that global placement put on the way. On R22's top at
-placement this gave 38 repeaters, 68.4 ps of slew at partition 3's pin, and the top's worst setup
-at placement unchanged at +73.1 ps. That version has not been routed yet, so its flat figure is
-still to be read in the release run.
+Commit a5ce02c then replaced the cut by repeaters on the scan inputs alone: a BUFx4 at each
+partition pitch (84.48 um) on the scan inputs of partitions 1 to 3, by the west column's east edge,
+behind any buffer that global placement put on the way. On R22's top at placement this gave 38
+repeaters, 68.4 ps of slew at partition 3's pin, and the top's worst setup at placement unchanged at
++73.1 ps. With the partition of section 5.1 the same stage gave 37 repeaters and +56.1 ps at
+placement (+53.5 with the cut) and +27.3 ps after the tree (+24.8), but global route read -1,565.4
+ps at SS and -1,009.1 ps at FF before its repair, on 218,186 um of wire, where the version with the
+cut read -30.7 ps on 208,005 um. The session's work stopped before the path was read. The cut was
+therefore put back (the last commit of this landing), and the 19.7 ps miss at partition 0's beat
+clock gate stays open: the release run's flat timing after the hold ECO decides it.
 
 4.2 Hold buffers on the top's input ports
 ------------------------------------------

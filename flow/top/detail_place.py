@@ -71,58 +71,16 @@ for bterm in block.getBTerms():
 print(f"detail_place: {scan_buffers} scan port buffers")
 
 # ----------------------------------------------------------------------------
-# Scan input repeaters
-# ----------------------------------------------------------------------------
-# Every scan input enters on the die's south edge, and those of partitions 1
-# to 3 run up the west column to their partition's south edge. Left to the
-# slew limit, one BUFx12f drove the 267 um to partition 3, whose pin then saw
-# 468 ps of slew, and flat timing held by 0.5 ps on that path. A BUFx4 goes
-# in at each partition pitch on the way, by the column's east edge; the
-# legalization below moves it to the nearest free site.
-PITCH_UM = 84.48
-repeater_master = block.getDataBase().findMaster(f"BUFx4_ASAP7_75t_{os.environ['TAP_CELL'].rsplit('_', 1)[1]}")
-column_x = int(regions.ROW_BANDS["west column"][2] * block.getDbUnitsPerMicron()) - repeater_master.getWidth()
-repeaters = 0
-for bterm in block.getBTerms():
-    name = bterm.getName()
-    if not name.startswith("scan_in["):
-        continue
-    # Through the buffers that placement put on the way, to the net at the
-    # partition's pin
-    tag = name.replace("[", "_").replace("]", "")
-    net = block.findNet(f"scan_port_{tag}")
-    source = block.findInst(f"scan_port_buffer_{tag}")
-    while True:
-        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        if len(loads) != 1 or not loads[0].getInst().getMaster().getName().startswith("BUF"):
-            break
-        source = loads[0].getInst()
-        net = [iterm for iterm in source.getITerms() if iterm.isOutputSignal()][0].getNet()
-    targets = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst().getMaster().isBlock()]
-    if not targets:
-        continue
-    pin_y = targets[0].getBBox().yMin()
-    start_y = source.getLocation()[1]
-    stages = int((pin_y - start_y) / (PITCH_UM * block.getDbUnitsPerMicron()))
-    for index in range(stages):
-        inst = odb.dbInst_create(block, repeater_master, f"scan_repeater_{tag}_{index}")
-        upstream = odb.dbNet_create(block, f"scan_repeat_{tag}_{index}")
-        driver = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()][0]
-        driver.disconnect()
-        driver.connect(upstream)
-        inst.findITerm("A").connect(upstream)
-        inst.findITerm("Y").connect(net)
-        inst.setLocation(column_x, start_y + (pin_y - start_y) * (index + 1) // (stages + 1))
-        inst.setPlacementStatus("PLACED")
-        repeaters += 1
-print(f"detail_place: {repeaters} scan input repeaters")
-
-# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 # The resizer leaves nets under case analysis alone, so the scan enable, held
 # at 0 in func, would keep its fanout of every flop without buffers. Its case
 # is lifted for the repair and set again for the reports.
+#
+# Wires are cut at 150 um, the shortest length at which the resizer finds no
+# delay penalty (RSZ-0065). Left to the slew limit alone, one BUFx12f drove
+# the 267 um scan input from the die's south edge to partition 3, whose pin
+# then saw 468 ps of slew, and flat timing held by 0.5 ps on that path.
 #
 # The scan enable of each region reaches hundreds of SE pins, spare flops'
 # among them, and the repair buffers it in groups of loads. With the spare
@@ -130,7 +88,7 @@ print(f"detail_place: {repeaters} scan input repeaters")
 # cells are checked afterwards, since the repair may also size a driver.
 tcl(design, "estimate_parasitics -placement")
 tcl(design, "unset_case_analysis [get_ports scan_en]")
-tcl(design, "repair_design")
+tcl(design, "repair_design -max_wire_length 150")
 tcl(design, "set_case_analysis 0 [get_ports scan_en]")
 resized = [name for name, master in spare_flops.items() if block.findInst(name).getMaster().getName() != master]
 if resized:
