@@ -66,7 +66,8 @@
       "+test=bad_tiles",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=region15"
+      "+test=region15",
+      "+test=swap_clear"
     ],
     "timescale": "1ns/1ps"
   },

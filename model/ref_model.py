@@ -285,6 +285,7 @@ class Block:
         self.counting_copy   = 0
         self.swap_pending    = False
         self.clear_remaining = CLEAR_CYCLES
+        self.clear_arriving  = False
         self._arrivals = []
 
     def axi_reset(self):
@@ -318,6 +319,8 @@ class Block:
         if fs_valid:
             self._beat(cycle, fs_side, fs_data)
 
+        # a clear request arriving in this cycle holds a pending swap
+        self.clear_arriving = any(a[0] == "command" and a[2] for a in arrivals)
         output = self._output(cycle, count=True)
 
         if self.clear_remaining > 0:
@@ -460,7 +463,7 @@ class Block:
         return OutputCycle(1, self.held)
 
     def _swap_if_idle(self):
-        if self.swap_pending and self.clear_remaining == 0:
+        if self.swap_pending and self.clear_remaining == 0 and not self.clear_arriving:
             self.counting_copy = 1 - self.counting_copy
             self.swap_pending = False
 

@@ -83,10 +83,13 @@ module histogram (
     // Swap
     // ========================================================================
     // A swap never falls inside a tile: it takes the tile's first count, or a
-    // cycle in which no count arrives and no update is in flight.
+    // cycle in which no count arrives and no update is in flight. A clear
+    // request in that cycle holds the pending swap, which then waits for the
+    // clear to finish, so the copy that counts after it is a cleared one.
     logic swap_now;
 
-    assign swap_now = swap_pending & ~clear_busy & (count_valid ? count_first : ~pipeline_busy);
+    assign swap_now = swap_pending & ~clear_busy & ~clear_request
+                    & (count_valid ? count_first : ~pipeline_busy);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

@@ -568,6 +568,59 @@ def test_swap_at_first_output_cycle_in_region_15():
     assert int(block.histogram[1].sum()) == 192
 
 
+@pytest.mark.parametrize("lanes", [4, 3])
+@pytest.mark.parametrize("command", [COMMAND_SWAP | COMMAND_CLEAR, COMMAND_CLEAR])
+@pytest.mark.parametrize("site", ["idle", "first output", "first output in region 15"])
+def test_clear_in_the_cycle_of_a_swap_runs_first(site, command, lanes):
+    rng = np.random.default_rng(28)
+    block = fresh_block(lanes)
+    cycles = block.cycles
+    block.run(tile_beats(random_pixels(rng), number=1, regions=[3] * 32) + idle(cycles + 40))
+    block.write(COMMAND_OFFSET, COMMAND_SWAP)
+    block.run(idle(2))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x2)
+
+    # Tile A in copy 1 with a swap pending, and tile B right behind it
+    start = block.cycle
+    beats = tile_beats(random_pixels(rng), number=2, regions=[4] * 32)
+    if site == "idle":
+        beats += idle(SPEC_LATENCY + 60)
+    else:
+        regions = [5] * 32 if site == "first output" else [UNCOUNTED_REGION] * 8 + [5] * 24
+        beats += idle(block.spacing - 256) + tile_beats(random_pixels(rng), number=3, regions=regions)
+    swap_at = start + 255 + SPEC_LATENCY + 40
+    block.run(beats[:swap_at - start])
+    block.write(COMMAND_OFFSET, COMMAND_SWAP)
+    block.run(beats[swap_at - start:])
+    if site == "idle":
+        meeting = block.commits[-1].first_output_cycle + cycles
+    else:
+        meeting = block.commits[-1].first_output_cycle
+    block.run(idle(meeting - block.cycle))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x3)
+
+    # The write reaches the clk domain in the cycle that would take the swap
+    block.write(COMMAND_OFFSET, command)
+    block.run(idle(1))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x7)
+    assert int(block.histogram[0].sum()) == 0
+    block.run(idle(cycles + 140))
+    assert block.read(STATUS_OFFSET) == (OKAY, 0x0)
+    assert int(block.histogram[1, 4].sum()) == cycles
+    if site != "idle":
+        counted = sum(region != UNCOUNTED_REGION for region in block.commits[-1].count_region)
+        assert int(block.histogram[1, 5].sum()) == counted
+    assert int(block.histogram[1].sum()) == int(block.histogram[1, 4:6].sum())
+    assert int(block.histogram[0].sum()) == 0
+
+    # The cleared copy counts the next tile alone
+    block.run(tile_beats(random_pixels(rng), number=4, regions=[6] * 32) + idle(cycles + 40))
+    block.write(COMMAND_OFFSET, COMMAND_SWAP)
+    block.run(idle(2))
+    assert int(block.histogram[0, 6].sum()) == cycles
+    assert int(block.histogram[0].sum()) == cycles
+
+
 def test_swap_waits_for_end_of_region_15_tile():
     rng = np.random.default_rng(26)
     block = fresh_block()
