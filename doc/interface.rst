@@ -93,16 +93,25 @@ tile.
 4.1 Transfers
 -------------
 
-The slave follows AXI4-Lite. It takes one write and one read at a time. The write address and
-write data may arrive in either order, or together. ``AWREADY`` and ``WREADY`` are high while the
-slave can take the channel, and each goes low once its beat has been taken, until the write
-response has been accepted. ``ARREADY`` goes low after a read address has been taken, until the
-read response has been accepted. Responses wait for ``BREADY`` and ``RREADY`` without limit.
+The slave follows AXI4-Lite. It takes one write and one read at a time. With no other access in
+progress, an access to ``CONTROL``, ``COMMAND``, ``STATUS`` or ``ERRORS`` acts in the ``clk`` domain
+at the fourth ``clk`` edge after the ``aclk`` edge that takes its last beat (AW, W or AR). A write
+takes effect at that edge, a read returns the state of the cycle that ends there, and the response
+rises two ``clk`` edges later. A write and a read taken at one edge are sent write first. An access
+that waits for the other one acts at the fourth ``clk`` edge after the edge at which the other
+one's response rises.
+
+The write address and write data may arrive in either order, or together. ``AWREADY`` and
+``WREADY`` are high while the slave can take the channel, and each goes low once its beat has been
+taken, until the write response has been accepted. ``ARREADY`` goes low after a read address has
+been taken, until the read response has been accepted. Responses wait for ``BREADY`` and ``RREADY``
+without limit.
 
 The responses are OKAY (0), SLVERR (2) and DECERR (3). DECERR answers an address that is not in the
 map below. SLVERR answers the cases of section 4.3. A write with an error response changes no state.
-A write of ``ID`` or ``STATUS`` is answered OKAY and has no effect. A write of ``CONTROL`` sets the
-load request whatever its strobes, and any write of ``ERRORS`` clears it.
+A write of ``ID`` or ``STATUS`` is answered OKAY and has no effect, except in the cases of
+section 4.3. A write of ``CONTROL`` sets the load request whatever its strobes, and any write of
+``ERRORS`` clears it.
 
 4.2 Register map
 ----------------
@@ -176,22 +185,26 @@ stopping at 65,535.
 
 The cases that end with SLVERR are listed below.
 
-1. Any access to a mapped address other than a read of ``ID`` while ``rst_n`` is low, or
-   outstanding in the ``clk`` domain when ``rst_n`` is asserted. An unmapped address gets DECERR
-   in every case.
+1. Any access to a mapped address other than a read of ``ID`` for which ``rst_n`` is sampled low
+   at any ``clk`` edge from the one before its first handshake to the one before the ``clk`` domain
+   answers it. An unmapped address gets DECERR in every case.
 2. A write into the ``HISTOGRAM`` window.
 3. A read of the ``HISTOGRAM`` window while ``STATUS.clear_busy`` is 1.
 
 5. Requests That Meet
 =====================
 
-The outcome wherever two requests can meet on one address or resource is listed below.
+The outcome wherever two requests can meet on one address or resource is listed below. A write
+meets a beat in one cycle when it acts (section 4.1) at the edge after the one that samples the
+beat, where the beat check acts. A ``COMMAND`` write reaches the histogram in the cycle that ends
+one edge after the one at which it acts.
 
-=========================================  =====================================================
+=========================================  ========================================================
 Case                                       Outcome
-=========================================  =====================================================
-Write and read of one register in the      The write takes effect first and the read returns
-same ``aclk`` cycle                        the written value.
+=========================================  ========================================================
+Write and read of one register, the read   The write takes effect first and the read returns the
+address taken at the edge that takes the   written value. A read taken before the write's last beat
+write's last beat                          returns the old value.
 ``CONTROL`` written during a tile          The tile keeps its settings. The next tile loads the
                                            last value written before its first beat.
 ``CONTROL`` write in the cycle of a        Loaded at the next tile, not this one.
@@ -201,22 +214,34 @@ Swap while counting                        Pending until the next tile's first o
                                            idle histogram. No count of a tile is split over copies.
 Swap while a clear runs                    Pending until the clear ends.
 Swap while already pending                 No further effect: one swap.
+Swap request in the cycle in which a       Merged: one swap.
+pending swap takes effect
 Clear while a clear runs                   Ignored.
 Swap and clear in one write                The clear runs first, then the swap can take effect.
+Clear request, alone or with a swap, in    The pending swap waits, and the clear runs on the copy
+the cycle in which a pending swap would    that is frozen in that cycle. A swap of the same write
+take effect                                merges into the pending one. That one swap takes effect
+                                           after the clear ends, at the next tile's first output
+                                           cycle or on an idle histogram. ``STATUS`` shows
+                                           ``swap_pending`` and ``clear_busy`` while the clear
+                                           runs.
 Read of the frozen copy while counting     Returns the frozen copy. Counting never touches it.
-Read of a counter right after a swap       Includes every update of the copy before the swap,
-                                           also those still in flight at the swap.
+Read of a counter right after a swap       Includes every update of the copy before the swap, also
+                                           those still in flight at the swap.
 Back-to-back hits on one counter           Each hit counts once.
 Counter at 0xFFFFFFFF                      Stays there.
-``ERRORS`` write while a tile is dropped   The clear and the new error are both applied, the
-in the same cycle                          error last, so the count reads 1.
-``s_axi_aresetn`` during an access         The access is abandoned without a response. The
-                                           ``clk`` side drops its part of the request. A write
-                                           whose address and data were both taken before the
-                                           reset can still take effect.
-``rst_n`` during an access that needs the  The access ends with SLVERR.
+``ERRORS`` write while a tile is dropped   The clear and the new error are both applied, the error
+in the same cycle                          last, so the count reads 1.
+``s_axi_aresetn`` during an access         The access is abandoned without a response. The ``clk``
+                                           side drops its part of the request. A write that acts in
+                                           the ``clk`` domain (section 4.1) by the edge that
+                                           samples ``s_axi_aresetn`` low takes effect. With no
+                                           other access in progress, that is a write whose last
+                                           beat was taken two or more ``aclk`` edges before that
+                                           edge. Any other write that the reset cuts has no effect.
+``rst_n`` during an access that needs the  The access ends with SLVERR (section 4.3).
 ``clk`` domain
-=========================================  =====================================================
+=========================================  ========================================================
 
 6. Sequences
 ============
@@ -224,4 +249,6 @@ in the same cycle                          error last, so the count reads 1.
 A host reads a wafer's histogram as follows: write ``COMMAND.swap``, poll ``STATUS`` until
 ``swap_pending`` is 0, read the ``HISTOGRAM`` window, then write ``COMMAND.clear`` and poll until
 ``clear_busy`` is 0. The counts of every tile that left the block before the swap took effect are
-then in the frozen copy. With the input idle the swap takes effect within a few cycles.
+then in the frozen copy. With the input idle and no clear running, the swap takes effect by the
+seventh ``clk`` edge after the edge that launches the last tile's last ``det_valid`` cycle, or by
+the swap write's response if that comes later.

@@ -192,10 +192,11 @@ update is a read-modify-write that carries its copy and counter index, and back-
 one counter are forwarded, so every count is kept.
 
 A swap is requested by a write of ``COMMAND.swap`` and is held pending. A pending swap takes effect
-when no clear is running and one of the following holds.
+in a cycle in which no clear is running, no clear request arrives, and one of the following holds.
 
-1. The first output cycle of a tile arrives. That tile and the following ones count in the new
-   copy.
+1. The first output cycle of a tile arrives. The histogram takes it in the cycle that ends three
+   ``clk`` edges after the edge that launches the tile's first ``det_valid`` cycle. That tile and
+   the following ones count in the new copy.
 2. The histogram is idle: no tile's output is in progress and no update is in flight.
 3. The first output cycle of a tile takes the swap also when its region is 15 and it adds no
    count. The rest of the tile and the following tiles count in the new copy. No later output
@@ -305,10 +306,10 @@ sampled low is dropped, and the first beat sampled with ``rst_n`` high can start
 after reset is output. The histogram's clear after reset starts at the first edge with ``rst_n``
 sampled high.
 
-An AXI access that needs the ``clk`` domain and is outstanding when ``rst_n`` is asserted ends with
-SLVERR, and such accesses end with SLVERR while ``rst_n`` stays low. The ``ID`` register is served
-in the ``aclk`` domain and answers during ``rst_n``. While ``s_axi_aresetn`` is low the slave
-accepts no transfer. Either reset may be asserted in any cycle, alone or with the other.
+The AXI accesses that ``rst_n`` ends with SLVERR are given in the Reference Builder Interface,
+section 4.3. The ``ID`` register is served in the ``aclk`` domain and answers during ``rst_n``.
+While ``s_axi_aresetn`` is low the slave accepts no transfer. Either reset may be asserted in any
+cycle, alone or with the other.
 
 5.3 Modes
 ---------
@@ -323,11 +324,12 @@ and the flow stitches the chains.
 6. Timing Budgets
 =================
 
-The sign-off corners are SS (0.63 V, 100 C) with maximum RC, FF with minimum RC, and TT. The
-macros have a typical view only and are derated by a further 10%. Every figure that depends on them
-is an estimate. Setup uncertainty is 30 ps, hold uncertainty 8 ps, and the on-chip variation
-derate is 5% early and late. SLVT cells are at most 35% of the cells of each level. Port delays
-count from the mean clock arrival at the registers.
+The sign-off corners are SS (0.63 V, 100 C) with maximum RC, FF with minimum RC, and TT. Setup
+uncertainty is 30 ps, hold uncertainty 8 ps, and the on-chip variation derate is 5% early and late
+on cell and net delays. The macros have a typical view only, so their cell delays are derated by
+0.90 early and 1.10 late in place of the 5%, and their setup and hold checks are not derated.
+Every figure that depends on the macros is an estimate. SLVT cells are at most 35% of the cells
+of each level. Port delays count from the mean clock arrival at the registers.
 
 =========================  ======  ===========  ============  ==========================
 Ports                      Clock   Input (ns)   Output (ns)   Driver and load
@@ -344,7 +346,7 @@ partition ``out_*``        clk                  0 to 0.5      top register and w
 
 The partition budgets follow from the edges of section 3. A partition input is launched by the top's
 west-column register (or, for ``in_valid``, ``in_die``, ``in_row``, ``in_last`` and ``cfg_trim``, by
-the beat check behind it) and must arrive within 0.6 ns at the partition pin. A partition output
+the beat check behind it) and must arrive within 0.4 ns at the partition pin. A partition output
 launches from the partition's east register and leaves the top 0.5 ns for the wire to the east
 column.
 
