@@ -88,10 +88,3 @@ name      = ["scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 5.5]
 load_ff   = 3.0
-
-# ----------------------------------------------------------------------------
-# Registers merged by synthesis
-# ----------------------------------------------------------------------------
-[[retimed]]
-registers = ["gather_valid*", "u_control.read_valid*"]
-reason    = "the lanes' valid registers hold equal values, and synthesis merges them into one"
