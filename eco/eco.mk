@@ -1,9 +1,11 @@
 # ============================================================================
 # eco.mk : ECO 1 on the routed top
 # ============================================================================
-# Included by the root Makefile after the top's stages. The base top is built
-# by its own rules and read here as the ECO's start. The RTL, model and bench
-# of ECO 1 are a patch applied to a copy under the ECO's folder.
+# Kept for the record and outside the build and CI. It runs in the tree of
+# commit fbdad51, whose root Makefile includes it after the top's stages.
+# The base top is built by its own rules and read here as the ECO's start.
+# The RTL, model and bench of ECO 1 are a patch applied to a copy under the
+# ECO's folder.
 ECO1_DIR      := $(BUILD)/eco1
 ECO1_SRC      := $(ECO1_DIR)/src
 ECO1_STAMPS   := $(ECO1_DIR)/stamps
