@@ -30,9 +30,12 @@ set_global_routing_layer_adjustment M3-$::env(TOP_LAYER) 0.10
 # Global route
 # ----------------------------------------------------------------------------
 # Without -allow_congestion, an overflow left after the congestion
-# iterations stops the stage.
+# iterations stops the stage. Without -resistance_aware the layer assignment
+# put the placement repair's 150 um segments on M2 and M3 (46 and 36 ohm/um
+# against 12 on M6), up to 335 ps a segment, and setup read -2.3 ns at SS.
+# Every call sets the mode again, so the incremental ones carry it too.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt \
+global_route -resistance_aware -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt \
     -verbose
 
 estimate_with_channel -global_routing
@@ -53,9 +56,9 @@ set spare_flops [get_cells spare_*_flop]
 unset_dont_touch $spare_flops
 repair_design -slew_margin 30
 set_dont_touch $spare_flops
-global_route -start_incremental
+global_route -resistance_aware -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+global_route -resistance_aware -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
 estimate_with_channel -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
@@ -71,9 +74,9 @@ repair_timing -hold -hold_margin 5 -max_iterations 1000 -verbose
 set_dont_touch $spare_flops
 unset_path_exceptions -hold -to [get_clocks aclk]
 unset_path_exceptions -hold -from [get_clocks aclk]
-global_route -start_incremental
+global_route -resistance_aware -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+global_route -resistance_aware -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 set_case_analysis 0 [get_ports scan_en]
 check_placement -verbose
 global_connect
