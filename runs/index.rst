@@ -35,6 +35,7 @@ R20    both           make signoff  +47.4     0         +4.6       0         0  
 R21    ref_builder    ECO 1 trials  +44.4     0         +4.5       0         0      82,508      4a7c377  r21_eco1_trials.rst
 R22    both           make signoff  +44.4     0         +4.5       0         0      82,508      688f7ad  r22_release.rst
 R23    ref_partition  2.0 trials    +107.8    0         +8.0       0         0      10,159      a59e678  r23_release20_trials.rst
+R24    ref_builder    2.0 trial     -10.8     -10.8     +2.4       0         0      n/a         d9d4994  r24_release20_trial.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
@@ -55,3 +56,5 @@ ECO's top's figures; its partition and base top repeat R20's, and its ECO's top 
 R23 is a set of release 2.0 trials with spare cells; its row gives the partition, routed and signed
 off with every check passing but ``record``. Its top trials ran to global route and are in the
 record.
+R24 is a release 2.0 layout with the histogram mend; its row gives the routed top after the hold
+ECO, by the partition views (hold at FF). Its flat timing failed and its top was not signed off.
