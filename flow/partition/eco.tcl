@@ -76,20 +76,6 @@ set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "1"}]
 set eco_split [expr {[info exists ::env(ECO_SPLIT_LEAVES)] && $::env(ECO_SPLIT_LEAVES) eq "1"}]
 set split_nets {}
 
-# Setup repair by sizing and buffering on the extracted route
-# (ECO_SETUP_MARGIN, ps), in the session's mode and corner. In the top's
-# north strip, routed wires can outgrow the global router's estimate. Only
-# the nets of changed cells are routed again.
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : ""}]
-
-# The partition's timing model leaves out the clock gating check of the beat
-# clock gate behind in_valid (78 ps of setup at SS on its enable). Flat
-# timing of the routed top read that path 58 ps worse than the models did,
-# so the top's setup repair times in_valid against a period 60 ps short.
-proc beat_gate_budget {} {
-    set_max_delay [expr {$::env(CLOCK_PERIOD_PS) - 60}] -to [get_pins u_partition*/in_valid]
-}
-
 # ----------------------------------------------------------------------------
 # Extracted timing of both modes
 # ----------------------------------------------------------------------------
@@ -139,9 +125,6 @@ proc report_modes {file label} {
     set misses {}
     foreach mode $::eco_modes {
         read_constraints $mode
-        if {$::eco_setup_margin ne "" && $mode eq "func" && [info exists ::env(PARTITION_VIEWS)]} {
-            beat_gate_budget
-        }
         foreach corner $::env(CORNERS) {
             set setup [sta::worst_slack -max -corner $corner]
             set hold  [sta::worst_slack -min -corner $corner]
@@ -326,21 +309,7 @@ if {$round == 0} {
 proc slew_left {label} {
     return [expr {$::eco_slew && [dict get $::slew_misses $label] > 0}]
 }
-proc setup_left {label} {
-    if {$::eco_setup_margin eq ""} {
-        return 0
-    }
-    foreach mode $::eco_modes {
-        foreach corner $::env(CORNERS) {
-            if {[dict get $::setup_wns $label $mode $corner] < $::eco_setup_margin} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-if {!([llength $misses] || [slew_left $label] || [setup_left $label] || ($eco_split && $round == 0)) \
-        || $round >= 3} {
+if {!([llength $misses] || [slew_left $label] || ($eco_split && $round == 0)) || $round >= 3} {
     restore_wires $block $kept
     save_stage $eco_output
     file delete -force $results/$eco_work.odb
@@ -407,10 +376,6 @@ unset_dont_touch $spare_flops
 if {[slew_left $label]} {
     repair_design -slew_margin 10 -verbose
     puts "eco: round $round slew repair, [sta::max_slew_violation_count] pins over left in the estimate"
-}
-if {[setup_left $label]} {
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -verbose
-    puts "eco: round $round setup repair, WNS [sta::worst_slack -max] in the estimate"
 }
 if {$round == 1} {
     unset_case_analysis [get_ports scan_en]
