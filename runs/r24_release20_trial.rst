@@ -95,13 +95,16 @@ gave the pin a setup of 56.4 ps. The partition's timing model leaves out the gat
 check, whose setup is 78.2 ps on a 91.5 ps slew, so the top's repairs never saw the miss. Hold in
 flat timing passed.
 
-5. Fix Under Way
-================
+5. Fix Tried and Reverted
+=========================
 
-Commit 7dc79fa gives the top's func SS ECO session a setup repair (sizing, pin swaps and buffers,
-to a margin of 10 ps) and times ``in_valid`` at every partition copy against a period 60 ps short,
-58 ps being the difference read in section 4. The run of that commit had reached the top's layout
-when the session's work stopped, so its effect is not measured.
+Commit 7dc79fa gave the top's func SS ECO session a setup repair (sizing, pin swaps and buffers, to
+a margin of 10 ps) and timed ``in_valid`` at every partition copy against a period 60 ps short, 58
+ps being the difference read in section 4. Its first session on the routed top stopped after
+extraction with ``list element in braces followed by "]" instead of space`` in the reporting of the
+modes. The same ``set_max_delay`` ran clean in a separate session on ``6_3_eco.odb``, and the cause
+was not found before the session's work stopped. Commit 4baa538 reverts it, so both misses of
+sections 3 and 4 stand.
 
 6. Not Run
 ==========
