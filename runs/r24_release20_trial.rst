@@ -103,7 +103,7 @@ a margin of 10 ps) and timed ``in_valid`` at every partition copy against a peri
 ps being the difference read in section 4. Its first session on the routed top stopped after
 extraction with ``list element in braces followed by "]" instead of space`` in the reporting of the
 modes. The same ``set_max_delay`` ran clean in a separate session on ``6_3_eco.odb``, and the cause
-was not found before the session's work stopped. Commit 4baa538 reverts it, so both misses of
+was not found before the session's work stopped. Commit 73e9bfc reverts it, so both misses of
 sections 3 and 4 stand.
 
 6. Not Run
