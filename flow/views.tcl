@@ -40,7 +40,98 @@ read_spef $results/6_final.spef
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+# Inputs are modelled at a slew of 120 ps, which each input's model
+# pin then takes as its max_transition, so that the level above repairs every
+# input to the slew at which its constraints were made. The models are
+# scalar: written from an ideal input slew, as they were before run R25, the
+# partition's in_valid came out with a setup constraint 58 ps short of what
+# flat timing of run R24's routed top read through its first cell, a hold
+# buffer, at the 116 ps that the top delivered. Hold constraints are taken
+# from a model at an ideal slew, where the first cell is fastest.
+set input_slew 150
+set model $views/${level}_$corner.lib
+set hold_model $views/${level}_${corner}_ideal_slew.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $hold_model
+set inputs [all_inputs -no_clocks]
+set_input_transition $input_slew $inputs
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
+
+# A model's lines, split into pin headers and timing groups: returns a list
+# of {pin type related lines}, one element a group or a line outside groups
+# (type "").
+proc model_items {file} {
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    set items {}
+    set pin ""
+    set group {}
+    foreach line $lines {
+        if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^    bus\(} $line]} {
+            set pin ""
+        }
+        if {[llength $group]} {
+            lappend group $line
+            if {$line eq "      \}"} {
+                set type ""
+                set related ""
+                foreach member $group {
+                    regexp {^        timing_type : ([a-z_]+);} $member -> type
+                    regexp {^        related_pin : "([^"]+)";} $member -> related
+                }
+                lappend items [list $pin $type $related $group]
+                set group {}
+            }
+        } elseif {$pin ne "" && $line eq "      timing() \{"} {
+            set group [list $line]
+        } else {
+            lappend items [list $pin "" "" [list $line]]
+        }
+    }
+    if {[llength $group]} {
+        error "views: a timing group in $file does not close"
+    }
+    return $items
+}
+
+set holds {}
+foreach item [model_items $hold_model] {
+    lassign $item pin type related group
+    if {[string match hold_* $type]} {
+        dict set holds "$pin $type $related" $group
+    }
+}
+set limited {}
+foreach port $inputs {
+    dict set limited [get_full_name $port] 1
+}
+set merged {}
+set taken 0
+foreach item [model_items $model] {
+    lassign $item pin type related group
+    if {[string match hold_* $type]} {
+        if {![dict exists $holds "$pin $type $related"]} {
+            error "views: $pin has a $type constraint at $input_slew ps and none at an ideal slew"
+        }
+        set group [dict get $holds "$pin $type $related"]
+        incr taken
+    }
+    foreach line $group {
+        lappend merged $line
+        if {$type eq "" && $line eq "      direction : input;" && [dict exists $limited $pin]} {
+            lappend merged "      max_transition : $input_slew;"
+        }
+    }
+}
+if {$taken != [dict size $holds]} {
+    error "views: [dict size $holds] hold constraints at an ideal slew, $taken taken into the model"
+}
+set stream [open $model w]
+puts -nonewline $stream [join $merged \n]
+close $stream
+file delete $hold_model
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
     write_sdc -no_timestamp $views/$level.sdc

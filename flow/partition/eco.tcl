@@ -76,6 +76,12 @@ set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "1"}]
 set eco_split [expr {[info exists ::env(ECO_SPLIT_LEAVES)] && $::env(ECO_SPLIT_LEAVES) eq "1"}]
 set split_nets {}
 
+# Setup repair by sizing and buffering on the extracted route
+# (ECO_SETUP_MARGIN, ps), in the session's mode and corner. In the top's
+# north strip, routed wires can outgrow the global router's estimate. Only
+# the nets of changed cells are routed again.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : ""}]
+
 # ----------------------------------------------------------------------------
 # Extracted timing of both modes
 # ----------------------------------------------------------------------------
@@ -309,7 +315,21 @@ if {$round == 0} {
 proc slew_left {label} {
     return [expr {$::eco_slew && [dict get $::slew_misses $label] > 0}]
 }
-if {!([llength $misses] || [slew_left $label] || ($eco_split && $round == 0)) || $round >= 3} {
+proc setup_left {label} {
+    if {$::eco_setup_margin eq ""} {
+        return 0
+    }
+    foreach mode $::eco_modes {
+        foreach corner $::env(CORNERS) {
+            if {[dict get $::setup_wns $label $mode $corner] < $::eco_setup_margin} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+if {!([llength $misses] || [slew_left $label] || [setup_left $label] || ($eco_split && $round == 0)) \
+        || $round >= 3} {
     restore_wires $block $kept
     save_stage $eco_output
     file delete -force $results/$eco_work.odb
@@ -324,7 +344,7 @@ if {!([llength $misses] || [slew_left $label] || ($eco_split && $round == 0)) ||
         puts $stream [format "setup WNS change at %s, %-5s  %+.1f ps" $first $mode $change]
     }
     puts $stream "repair rounds                  $round"
-    puts $stream "hold buffers added             $buffers"
+    puts $stream "cells added                    $buffers"
     puts $stream "endpoints under the margin     [llength $misses] $misses"
     puts $stream "router violations              $violations"
     puts $stream "pins over the slew limit       [dict get $slew_misses $label]"
@@ -376,6 +396,10 @@ unset_dont_touch $spare_flops
 if {[slew_left $label]} {
     repair_design -slew_margin 10 -verbose
     puts "eco: round $round slew repair, [sta::max_slew_violation_count] pins over left in the estimate"
+}
+if {[setup_left $label]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer" -verbose
+    puts "eco: round $round setup repair, WNS [sta::worst_slack -max] in the estimate"
 }
 if {$round == 1} {
     unset_case_analysis [get_ports scan_en]

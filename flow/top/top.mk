@@ -180,7 +180,8 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/detail_route.sha
 # fast one too, and the top's shift constraints cannot follow func in one
 # session: func at FF, then SS, then shift at FF, where the routed top of run
 # R10 missed hold on the AXI inputs (SS passed by 7.2 ps). The SS session
-# also repairs slew on the extracted route, where the 0.32 ns limit binds:
+# also repairs slew on the extracted route, where the 0.32 ns limit binds,
+# and setup by sizing to 10 ps:
 # eco_stage MODE CORNER INPUT OUTPUT [SETTINGS]
 define eco_stage
 $$(TOP_STAMPS)/eco_$(1)_$(2).sha: FORCE $$(TOP_BUILD)/$(3).odb $$(PARTITION_LIBS)
@@ -193,7 +194,7 @@ $$(TOP_BUILD)/$(4).odb: $$(TOP_STAMPS)/eco_$(1)_$(2).sha
 endef
 
 $(eval $(call eco_stage,func,ff,6_2_detail_route,6_3_eco))
-$(eval $(call eco_stage,func,ss,6_3_eco,6_4_eco,ECO_SLEW=1))
+$(eval $(call eco_stage,func,ss,6_3_eco,6_4_eco,ECO_SLEW=1 ECO_SETUP_MARGIN=10))
 $(eval $(call eco_stage,shift,ff,6_4_eco,6_5_eco))
 
 # fill, final database, netlist, DEF and routed timing
