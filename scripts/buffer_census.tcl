@@ -81,6 +81,7 @@ set families {
     {^scan_enable_(buffer|leaf|root)_}          repair    fanout
     {^(clkbuf|clkload|clkdly|clknet|delaybuf)}  clock     ""
     {^_}                                        synthesis ""
+    {^spare_}                                   spare     ""
 }
 
 proc leaf_name {name} {
@@ -104,6 +105,7 @@ proc cell_role {master} {
 set members   {}
 set unknown   {}
 set synthesis 0
+set spares    0
 foreach inst [$block getInsts] {
     if {[cell_role [$inst getMaster]] ni {buffer inverter}} continue
     set name [$inst getName]
@@ -121,6 +123,11 @@ foreach inst [$block getInsts] {
         incr synthesis
         continue
     }
+    # Spare cells carry no signal until a metal-only change connects them.
+    if {$family eq "spare"} {
+        incr spares
+        continue
+    }
     if {$family eq "other"} {
         lappend unknown $name
     }
@@ -129,7 +136,7 @@ foreach inst [$block getInsts] {
     }
     dict set members $name [dict create inst $inst family $family class $class note ""]
 }
-progress "[dict size $members] buffers and inverters by name, $synthesis of synthesis left out"
+progress "[dict size $members] buffers and inverters by name, $synthesis of synthesis and $spares spare cells left out"
 
 # ----------------------------------------------------------------------------
 # Stage of each instance

@@ -17,6 +17,10 @@ CELL_MODELS = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell"
 KIT_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "dff.v")
 CLOCK_GATE_MODEL = os.path.join("tb", "unit", "icg_model.sv")
+# The RTL instantiates the clock gate and, in the revision bits, the tie
+# cells; their models join the RTL in a simulation of the RTL.
+RTL_CELL_MODELS = (CLOCK_GATE_MODEL, os.path.join("tb", "unit", "tie_high_model.sv"),
+                   os.path.join("tb", "unit", "tie_low_model.sv"))
 SELF_TEST_CASE = os.path.join("tests", "cases", "latency_netlist", "late_valid.sed")
 TEST = "+test=workload"
 BUILD_TIMEOUT = 3600
@@ -160,10 +164,10 @@ def measure(arguments, work):
     models = cell_models(work)
     check_cells(netlists, models)
     guards = [f"_udp_def_altos_{name}_" for name in PRIMITIVE_GUARDS]
-    clock_gate = os.path.join(ROOT, CLOCK_GATE_MODEL)
+    rtl_models = [require(os.path.join(ROOT, path)) for path in RTL_CELL_MODELS]
 
     results = []
-    rtl_program, rtl_build = verilator("rtl", rtl + [clock_gate] + bench_files, [], bench["top"], work,
+    rtl_program, rtl_build = verilator("rtl", rtl + rtl_models + bench_files, [], bench["top"], work,
                                        arguments.jobs, timescale)
     gate_program, gate_build = verilator("netlist", models + netlists + bench_files, guards, bench["top"], work,
                                          arguments.jobs, timescale)

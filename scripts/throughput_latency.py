@@ -206,7 +206,7 @@ def measure(arguments, setup, work):
     if not wanted or len(wanted) != len(arguments.runs.split(",")):
         raise CheckError(f"runs {arguments.runs}: choose from {','.join(RUNS)}")
     os.makedirs(work, exist_ok=True)
-    clock_gate = os.path.join(ROOT, latency.CLOCK_GATE_MODEL)
+    rtl_models = [latency.require(os.path.join(ROOT, path)) for path in latency.RTL_CELL_MODELS]
 
     results = {}
     for name in wanted:
@@ -215,7 +215,7 @@ def measure(arguments, setup, work):
         results[name] = result
         try:
             if name == "rtl":
-                files = setup["rtl"] + [clock_gate]
+                files = setup["rtl"] + rtl_models
                 defines = []
                 result["inputs"] = [f"{len(setup['rtl'])} RTL files of {setup['design_file']}"]
             else:
