@@ -36,6 +36,7 @@ R21    ref_builder    ECO 1 trials  +44.4     0         +4.5       0         0  
 R22    both           make signoff  +44.4     0         +4.5       0         0      82,508      688f7ad  r22_release.rst
 R23    ref_partition  2.0 trials    +107.8    0         +8.0       0         0      10,159      a59e678  r23_release20_trials.rst
 R24    ref_builder    2.0 trial     -10.8     -10.8     +2.4       0         0      n/a         d9d4994  r24_release20_trial.rst
+R25    both           make signoff  +15.1     0         +5.0       0         0      82,549      e217f89  r25_release20.rst
 =====  =============  ============  ========  ========  =========  ========  =====  ==========  =======  =======================
 
 The top's area includes the four partition outlines. R03 ran the testbench and the mutants only.
@@ -58,3 +59,6 @@ off with every check passing but ``record``. Its top trials ran to global route 
 record.
 R24 is a release 2.0 layout with the histogram mend; its row gives the routed top after the hold
 ECO, by the partition views (hold at FF). Its flat timing failed and its top was not signed off.
+R25 is release 2.0, with ``SIGNOFF PASS`` at both levels, and gives the top's figures; its
+partition repeats R24's. Two own checks of the run failed on faults of their own and passed when
+run again at commit 6b9aecb on the run's build folder.

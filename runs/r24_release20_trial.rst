@@ -95,6 +95,10 @@ gave the pin a setup of 56.4 ps. The partition's timing model leaves out the gat
 check, whose setup is 78.2 ps on a 91.5 ps slew, so the top's repairs never saw the miss. Hold in
 flat timing passed.
 
+This reading of the cause was wrong. The gate's check is in the model, which was written at an
+ideal input slew. The 58 ps come from the pin's first cell, a hold buffer, behind the top's slew
+(``r25_release20.rst``, section 1).
+
 5. Fix Tried and Reverted
 =========================
 
